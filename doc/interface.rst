@@ -84,10 +84,50 @@ Top-level ports
      - out
      - core
      - force record
-   * - ``ahb_hsel`` ... ``ahb_hrdata[31:0]``
-     - 
+   * - ``ahb_hsel``
+     - in
      - fabric
-     - AHB-Lite slave (see below)
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - fabric
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - fabric
+     - IDLE, BUSY, NONSEQ or SEQ
+   * - ``ahb_hwrite``
+     - in
+     - fabric
+     - write when high
+   * - ``ahb_hsize[2:0]``
+     - in
+     - fabric
+     - transfer size; only 2 (32 bits) is taken
+   * - ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
+     - in
+     - fabric
+     - ignored
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - fabric
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - fabric
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - fabric
+     - the slave's transfer ends
+   * - ``ahb_hresp``
+     - out
+     - fabric
+     - OKAY (0) or ERROR (1)
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - fabric
+     - read data
    * - ``scan_en``
      - in
      -
@@ -303,7 +343,8 @@ fabric domain is in reset.
    * - 0x010
      - ``COMMIT``
      - RW
-     - write with bit 0 high: commit. Read ``[0]``: a commit is pending
+     - write with bit 0 high: commit; a write with bit 0 low does nothing.
+       Read ``[0]``: a commit is pending
    * - 0x014
      - ``STATUS``
      - RO
@@ -343,24 +384,26 @@ Configuration crossing. The core pulls the committed copy with a four-phase
 request and acknowledge after its own reset and after each commit. The core
 keeps its last complete copy until a new pull completes, so a pull cut by a
 reset of either domain changes nothing, and the core then pulls again. After
-the core reset and until the first pull completes, the core uses the reset
-values.
+the core reset and until the first pull completes, ``part_ready`` is low.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain; ``test_mode`` high bypasses the synchronizers.
+in their own domain; ``test_mode`` high bypasses the synchronizers. Hold each
+reset low for at least four rising edges of its running clock.
 
 While ``core_rst_n`` is low, ``grid_ready`` and ``part_ready`` are low and
 ``force_valid`` is low, from the moment it falls. Every brick, particle, force
 and counter in the core domain is lost, the brick count restarts at 0, and the
-committed copy is pulled again once the reset ends. The fabric domain keeps
-its registers. A core reset alone leaves the bus working, and reads of
+committed copy is pulled again once the reset ends. ``part_ready`` stays low
+after the reset until that first pull has completed, so the first brick
+already uses the committed copy. The fabric domain keeps its registers. A core reset alone leaves the bus working, and reads of
 ``STATUS`` and the counters give the values of the last snapshot until a new
 one arrives.
 
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low. The software and
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low, so the bus master
+must share the fabric reset, as AHB-Lite masters normally do. The software and
 committed copies return to their reset values and a pending commit is lost.
 The core keeps its copy and goes on working. A pull in progress when the
 fabric reset falls is completed after it ends and gives the reset values;

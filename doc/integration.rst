@@ -1,0 +1,181 @@
+Starling-FIE integration notes
+==============================
+
+Starling-FIE is delivered as one hard block, ``starling_fie``, of about
+340 x 228 um (an estimate until the first synthesis). It contains four
+hardened ``fie_pipe`` partitions and 28 ``fakeram_256x64`` SRAMs. The chip
+carries eight copies, one for each brick of the potential grid. The behaviour
+at the ports and registers is specified in *Starling-FIE interface*, and the
+floorplan and clocking in *Starling-FIE plan*.
+
+Hand-off views
+--------------
+
+The Makefile builds each view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - The block layout with both levels merged. The SRAMs appear as
+       abstracts, and you replace them with the memory layout of your kit.
+   * - LEF
+     - The block abstract with its pins, routing obstructions on M1 to M9 and
+       power pins on M9. The pipe abstract is handed over as well.
+   * - Liberty
+     - Timing of the block in the functional mode at SS (0.63 V, 100 C), TT
+       and FF, each fresh and aged, six views in all.
+   * - netlist
+     - The routed Verilog netlist of the top, with the pipes as instances,
+       and of the pipe.
+   * - SPEF
+     - Parasitics of the top and of the pipe, so that you can time the block
+       flat.
+   * - SDC
+     - The constraints of each of the four modes (``func_fresh``,
+       ``func_aged``, ``shift_fresh``, ``shift_aged``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - port
+     - functional mode
+     - scan shift
+   * - ``core_clk``
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+   * - ``fabric_clk``
+     - 500 MHz (2.0 ns), asynchronous to ``core_clk``
+     - 100 MHz
+   * - ``core_rst_n``
+     - active low, asserted asynchronously, released through a synchronizer
+       inside the block
+     - reaches the flops directly while ``test_mode`` is high
+   * - ``fabric_rst_n``
+     - active low, asserted asynchronously, released through a synchronizer
+       inside the block
+     - reaches the flops directly while ``test_mode`` is high
+
+The constraints take 27 ps of setup and 10 ps of hold uncertainty on each
+clock. You can assert and release either reset at any time, because the
+release is synchronized inside the block. Hold a reset low for at least two
+rising edges of its clock with the clock running. The reset passes one
+register before it reaches the synchronously reset flops, which take it on
+the next edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 30 28
+
+   * - interface
+     - edge
+     - clock
+     - ports
+     - budget outside the block
+   * - grid link
+     - north
+     - ``core_clk``
+     - ``grid_*``
+     - 590 ps in and out
+   * - particle link
+     - west
+     - ``core_clk``
+     - ``part_*``
+     - 410 ps in and out
+   * - force link
+     - east
+     - ``core_clk``
+     - ``force_*``
+     - 365 ps in and out
+   * - AHB-Lite
+     - south
+     - ``fabric_clk``
+     - ``ahb_*``
+     - 1.0 ns in and out
+   * - clocks, resets, test
+     - south
+     - none
+     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 5 ns in and out in scan shift
+
+The budgets are maximum delays outside the block, and the minimum is zero.
+Each port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load, so
+your drivers and loads must be no weaker or heavier than these. The AHB-Lite
+slave decodes 12 address bits, so it needs a 4 KB window in your address map,
+and it accepts only 32-bit transfers. The particle and force pins lie within
+the 12 um channels between the two pipes of each column, at mid-height of the
+west and east edges.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are on M9, and the block's power grid uses M8 and M9 over
+its whole outline. Route no chip signals across the block. The block uses 2%
+of the supply for static IR drop inside its outline, 1% at the top and 1% in
+the pipes, with each SRAM taken at 4 mW (112 mW for the 28). Your grid must
+deliver the supply to the block's M9 pins within the chip's share. The
+power of the logic follows from the activity of the sustained workload and is
+not given yet.
+
+Scan and test
+-------------
+
+In functional operation ``scan_en`` and ``test_mode`` must be low.
+``test_mode`` high bypasses the reset synchronizers, so the tester drives the
+resets directly. *Starling-FIE interface* gives 25 chains today. Chains 0 to
+3 of the top are on ``core_clk`` and chain 4 on ``fabric_clk``, and chain
+``5 + 5*q + c`` is chain ``c`` of ``u_pipe<q>``. Each chain holds at most about
+1,500 flops and loads in 15 us at 100 MHz. The count is fixed at the first
+synthesis and can change until then.
+
+Reset and configuration
+-----------------------
+
+No port accepts a transfer while the logic behind it is in reset. While
+``core_rst_n`` is low, ``grid_ready``, ``part_ready`` and ``force_valid`` are
+low, and while ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low. A source
+that offers a transfer during reset waits, and the first cycle after reset in
+which a ready is high is a normal transfer.
+
+A core reset loses each brick, particle and force in flight and restarts the
+brick count at 0. Because the n-th brick on the grid link pairs with the n-th
+particle list, both sources must restart at a brick boundary after a core
+reset. Reset them with the core or restart them together.
+
+The scale factors and spacing travel with each brick. A brick uses the
+configuration that the core holds when the first beat of its particle list is
+accepted. To apply new values from a given brick on:
+
+#. Write the scale and geometry registers.
+#. Write ``COMMIT`` with bit 0 high.
+#. Wait until ``COMMIT[0]`` reads low, which means that the core holds the new
+   copy.
+#. Send the brick's particle list.
+
+After a core reset alone, the core pulls the committed copy again and uses the
+reset values until the pull completes. If the first brick after the reset must
+use your values, write ``COMMIT`` and wait for ``COMMIT[0]`` low before its
+particle list. A fabric reset returns the registers to their reset values. The
+core keeps its copy, unless a pull was in progress when the fabric reset fell,
+in which case the core takes the reset values. After a fabric reset, write and
+commit the registers again.
+
+Sign-off status
+---------------
+
+The block is not yet signed off. No sign-off run has passed at either level,
+and the hand-off views have not been built yet. The sizes and chain counts in
+these notes are estimates until the first synthesis and layout replace them. The SRAMs are abstract models. Their
+timing view is typical only, so timing through them is an estimate, and the
+block's GDS contains no SRAM layout.

@@ -1,0 +1,517 @@
+Starling-FIE plan
+=================
+
+Starling-FIE interpolates the smoothed potential of one grid brick back to the
+particles in that brick. For each particle it sums the potential over the
+4x4x4 grid points of the particle's support, weighted by order-4 B-spline
+weights and their derivatives, and scales the three sums by the charge. All
+arithmetic is fixed point. The chip carries eight of these engines, one for
+each brick, and the block is built on ASAP7 at 1.1 GHz for ten years of full
+duty. The behaviour at the ports and registers is given in *Starling-FIE
+interface*.
+
+Levels
+------
+
+The top level, ``starling_fie``, contains the grid store and the units that
+the pipes share. It instantiates four copies of one hardened partition,
+``fie_pipe`` (``u_pipe0`` to ``u_pipe3``). Each pipe interpolates the
+particles of one quadrant of the brick interior, called its tile.
+
+=====  ================  ======  ===================  ===================================
+level  module            copies  cells (estimate)     SRAMs
+=====  ================  ======  ===================  ===================================
+top    ``starling_fie``  1       14,000               16 ``fakeram_256x64`` (grid store)
+pipe   ``fie_pipe``      4       24,000 at two lanes  3 ``fakeram_256x64``
+=====  ================  ======  ===================  ===================================
+
+The block holds about 110,000 instances and 28 SRAMs. The cell counts are
+estimates until the first synthesis, which then fixes each level's outline,
+scan chain count and pin list.
+
+Pipe ``q`` owns the tile starting at ``x0 = 8*(q%2)`` and ``y0 = 8*(q/2)``,
+8x8 cells in x and y and all 8 cells in z. Its planes are the 11x11 points
+from ``(x0, y0)``, which overlap the planes of its neighbours, and the supports
+of its particles reach all 11 z-planes of the brick.
+
+Clocks and resets
+-----------------
+
+==============  =====================  ===============================================
+clock           period                 clocks
+==============  =====================  ===============================================
+``core_clk``    0.909 ns (1.1 GHz)     everything except the AHB-Lite slave
+``fabric_clk``  2.0 ns (500 MHz)       the AHB-Lite slave and its register file,
+                                       asynchronous to ``core_clk``
+==============  =====================  ===============================================
+
+In scan shift both clock ports run at 100 MHz. The setup uncertainty is 27 ps
+and the hold uncertainty 10 ps in all modes.
+
+The resets ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is
+asserted asynchronously and released through a synchronizer
+(``fie_reset_sync``) in its own domain, which ``test_mode`` bypasses. A pipe
+receives the top's synchronized core reset and registers it once at its edge,
+and the top's units use a second register of the same kind. All other
+registers have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+Two rules make a reset safe. The ready outputs of a domain are
+gated in their output stage by the asynchronously asserted reset, so no port
+accepts a transfer from the moment its reset falls. This gate is counted in
+the port budget. While a reset is asserted, the enable of each clock gate is
+forced on, so no register bank misses the reset behind a closed gate.
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``fie_sram_256x64``, ``fie_clock_gate`` and ``fie_sync``.
+
+Modes and derates
+-----------------
+
+The block has two modes, functional and scan shift. Sign-off times each of
+them fresh and aged, which gives the four modes below. Each is timed at SS
+(0.63 V, 100 C), TT and FF. Setup is signed off at SS, and hold at
+FF and SS.
+
+===============  ===================  ===================  ===================  ============
+mode             clock periods        late cell derate     late SRAM derate     early derate
+===============  ===================  ===================  ===================  ============
+``func_fresh``   0.909 ns and 2.0 ns  1.05                 1.10                 0.95
+``func_aged``    0.909 ns and 2.0 ns  1.113 (1.05 x 1.06)  1.166 (1.10 x 1.06)  0.95
+``shift_fresh``  10 ns on both        1.05                 1.10                 0.95
+``shift_aged``   10 ns on both        1.113                1.166                0.95
+===============  ===================  ===================  ===================  ============
+
+Nets are derated by 5% early and late in all modes. The SRAM carries a larger
+late derate because its timing view is typical only. Aging only slows cells,
+so an aged mode bounds its fresh mode for setup. The flow therefore repairs
+against the aged constraints, and sign-off reports both.
+
+The grade script (``scripts/grade.py``) reads the installed kit and writes the
+derates, the transition limits (90 ps on signal nets, 50 ps on clock nets), the
+fanout limit of 20 and the clock-trunk layers into ``build/grade/``. It refuses
+any value looser than the kit's.
+
+Top units
+---------
+
+======================  ========================  ========================================================
+unit                    module                    function
+======================  ========================  ========================================================
+grid receiver           ``fie_grid_rx``           Registers the grid link at the north edge and holds a
+                                                  four-entry skid buffer. It closes a brick at
+                                                  ``grid_last``, writes the missing points of a short
+                                                  brick as zero and drops beats past 1,986, counting both.
+grid store              ``fie_grid_store``        Two brick buffers, A in SRAMs 0 to 7 and B in SRAMs 8 to
+                                                  15, with word ``w`` of a brick in SRAM ``w%8``. A fill
+                                                  state per plane lets a plane be read as soon as it is
+                                                  written. A buffer is freed when all four pipes have
+                                                  taken its plane 10.
+halo crossbar           ``fie_halo_xbar``         One plane reader per pipe, arbitrated round-robin at
+                                                  each SRAM. It repacks a pipe's 121 points of a plane
+                                                  into two-point beats and sends them over a pipelined
+                                                  64-bit bus with credit flow control.
+dispatcher              ``fie_dispatch``          Registers the particle link in the west channel and
+                                                  routes each record to the pipe that owns its tile. It
+                                                  drops and counts records past 128 in a tile and records
+                                                  whose z-plane falls below the previous one of the same
+                                                  tile.
+force merger            ``fie_force_merge``       Takes the four pipes round-robin. Its output registers
+                                                  stand in the east channel.
+AHB-Lite slave          ``fie_ahb_regs``          The ``fabric_clk`` register file with the scale factors,
+                                                  geometry, commit, status and sticky error counters.
+                                                  Writes change a software copy, a commit moves it to a
+                                                  committed copy, and the bus never waits.
+configuration crossing  ``fie_cfg_cdc``           A four-phase request and acknowledge through
+                                                  ``fie_sync``. The core pulls the committed copy after
+                                                  its reset and after each commit. A pull cut by either
+                                                  reset leaves the last complete copy in use.
+======================  ========================  ========================================================
+
+The configuration that a brick uses is the core's copy at the moment the
+brick's particle list opens. It travels with the brick through the dispatcher
+into the pipe, and each pipe keeps one copy per particle bank, because the
+pipes can work on different bricks at once.
+
+Pipe units
+----------
+
+======================  ========================  ========================================================
+unit                    module                    function
+======================  ========================  ========================================================
+plane ring              ``fie_plane_ring``        Eight plane slots in two SRAMs, with even words in one
+                                                  and odd words in the other. The n-th plane received,
+                                                  counted across bricks, goes to slot ``n%8``.
+particle buffer         ``fie_particle_buf``      One SRAM with two tile banks of 128 records, one bank
+                                                  for each brick in flight.
+weight generator        ``fie_weight_gen``        Forms u, u\ :sup:`2` and u\ :sup:`3` of each axis from
+                                                  the particle's fractions, pipelined, at one particle in
+                                                  four cycles or better.
+slots                   ``fie_slots``             ``SLOTS = 2 * LANES * (12 - LANE_DEPTH)`` slots (16 at
+                                                  two lanes), each with the fraction powers, base cell,
+                                                  buffer address and three 48-bit accumulators of one
+                                                  particle.
+sweep                   ``fie_sweep``             Walks the tile bin by bin, a bin being the particles
+                                                  whose base cell lies in one z-plane. For each pass it
+                                                  reads once each point of planes ``k`` to ``k+3`` that a
+                                                  slot of the pass covers, and issues one (point, slot)
+                                                  pair per lane per cycle.
+lanes                   ``fie_lane`` x ``LANES``  Form the three weighted products of a pair and add them
+                                                  into the slot's accumulators.
+force output            ``fie_force_out``         Reads the charge back from the particle buffer, scales
+                                                  the finished accumulators by the charge and by the
+                                                  bank's scale factors, saturates and sends the force
+                                                  record.
+======================  ========================  ========================================================
+
+``LANES`` (1 to 3, default 2) is the sizing parameter. It is set after the
+first synthesis to the value whose pipe comes nearest 24,000 cells, and the
+throughput scales with it. A slot keeps only the fraction powers, and the lane
+forms the four weights and four derivatives from them with adds, because the
+order-4 B-spline polynomials have small integer coefficients.
+
+Lane pipeline
+-------------
+
+Each pair takes the same number of cycles, ``LANE_DEPTH``, from its issue to
+its accumulator. The slot index, the offsets and the valid bit travel in delay
+lines beside the arithmetic, so operands meet without a stall. This follows
+the stream pipelines of *Loop Optimization and Performance Evaluation with
+C2SPD: SPGen C Front-end*, section 3.
+
+=====  ========================================================================
+cycle  stage
+=====  ========================================================================
+0      ring address registered at the SRAM
+1      read data registered
+2      point selected, the slot's fraction powers fetched and its weights for
+       the offsets (i, j, k) formed
+3, 4   potential times the x weight and its derivative, and the y-z weight
+       products
+5, 6   products with the y-z terms, rounded to 48 bits
+7      broadcast register toward the slots
+8      accumulate as a one-cycle read, add and write
+=====  ========================================================================
+
+``LANE_DEPTH`` is 8. The design has two fixed latencies.
+
+The accumulate takes one cycle. All lanes may hit one slot in the same cycle,
+and the slot then adds each contribution in that cycle. Back-to-back and
+simultaneous hits on one particle therefore never stall.
+
+A grid point reaches its accumulator at most 11 cycles after its read from
+the plane ring. The bound counts from the read for each pair that the point
+makes. A point covered by several slots of the pass is held while its pairs
+issue, and it can be held for at most ``11 - LANE_DEPTH`` cycles. In those
+``12 - LANE_DEPTH`` issue cycles its lanes can issue
+``LANES * (12 - LANE_DEPTH)`` pairs, which is why a pass holds at most that
+many slots (8 at two lanes). Even a point covered by all slots of the pass has
+then issued its pairs in time. A slot retires 12 cycles after the read of its
+last point, so retirement needs no count of pairs in flight. A repeater stage
+added later raises ``LANE_DEPTH`` and shrinks the pass, and nothing else
+changes. RTL assertions in ``fie_sweep`` and ``fie_slots`` check the bound
+from the read on each pair.
+
+Throughput
+----------
+
+A particle needs 64 pairs. With each lane issuing a pair every cycle, four
+pipes of two lanes retire one particle every 8 cycles. To keep the lanes full
+across bins, passes and bricks, the sweep issues from a lookahead queue, and
+the slots of the next pass load while the current pass runs. This is why
+``SLOTS`` holds two passes.
+
+The design density is ``128 * LANES`` particles a brick, 256 at two lanes. At
+that density the grid link does not limit the rate at any ``LANES`` (see
+`Lane work`_). The testbench's sustained workload streams at least eight bricks at the
+design density, spread evenly over the tiles and z-planes and at random
+positions in their cells. It reports ``cycles_per_particle`` and ``lanes``,
+and ``cycles_per_particle * lanes / 2`` must be at most 8.0.
+
+Floorplan
+---------
+
+The die is a rectangle of about 340 x 228 um, at 1.5:1. It has three columns.
+Pipes ``u_pipe0`` (north-west) and ``u_pipe2`` (south-west) stand in the west
+column, and ``u_pipe1`` and ``u_pipe3`` in the east column. Each pipe is
+about 115 x 108 um, and the two pipes of a column are separated by a channel
+of at most 12 um. The central column, about 110 um wide, contains the grid
+store and all top units. These sizes are re-derived from the first synthesis
+(see `Sizes and margins`_).
+
+The floorplan follows the data flow. Grid beats enter at the north end of the
+central column and fill the store below them. The crossbar runs sideways into
+the pipes. Particles enter at the west edge through the west channel, and
+forces leave at the east edge through the east channel. The AHB-Lite slave,
+the clock and reset pins and the scan pins are at the south end.
+
+Central column
+~~~~~~~~~~~~~~
+
+The 16 store SRAMs stand in four rows of four. In each row they form two
+back-to-back pairs between three logic strips, ``logic <S S> logic <S S>
+logic``, so each SRAM's pin edge faces a strip and each pipe's pin edge faces
+a strip rather than the back of an SRAM. The two outer strips contain the
+crossbar's output registers and the pipe ends of the dispatcher and the
+merger. The middle strip contains the store control. North and south of the
+SRAM rows, strips of about 25 um contain the port logic of the grid link and
+of the AHB-Lite slave.
+
+Pipes
+~~~~~
+
+``u_pipe0`` and ``u_pipe2`` are placed R0, and ``u_pipe1`` and ``u_pipe3`` are
+mirrored (MY). Each pipe's pins are thus on the edge facing the central
+column, and its clock pin is on M6 at the middle of that edge. Pins are on M6
+or M4. Inside a pipe, the SRAMs stand at the outer edge with their pins toward
+the lanes, the slots and lanes fill the middle, and the port registers line
+the inner edge. Three 42 um tall SRAMs do not fit stacked along one 108 um
+edge, and the first floorplan settles their arrangement.
+
+Power grid
+~~~~~~~~~~
+
+Pipes route signals on M1 to M6. The top routes on M1 to M7, and only M7
+crosses a pipe. M8 and M9 carry power. The grid has M1 rails, M5 and M6 straps in the pipes and in the central
+column, and M8 and M9 straps over the whole die. The top reaches each pipe's
+M6 power pins through M7 with vias only. The block is fed at its power pins
+on M9.
+
+Static IR drop is shared out between the levels, because their drops add.
+Each level may drop at most 1% per rail, 2% for the two together, with each
+SRAM taken at 4 mW.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The trunk runs from the ``core_clk`` pin on M6 and M7 to the four pipe clock
+pins and to the top's clock gates, balanced at the centre of the die. Inside a
+pipe it runs on M5 and M6 from the clock pin to the pipe's clock gates. Every
+register bank sits behind a clock gate, so the trunk ends at the first gating
+level. At each level, at least 95% of the trunk's wire length must be on these
+layers.
+
+Scan and test
+-------------
+
+Scan flops (SDFH) replace the flops after the floorplan. Chains are stitched
+by location after global placement, each within one clock domain and each of
+at most about 1,500 flops. Clock gates take ``scan_en`` on their test enable,
+so all clocks run in shift. ``test_mode`` bypasses the reset synchronizers. No
+chain ends on the first stage of a synchronizer.
+
+Sizes and margins
+-----------------
+
+Figures marked as estimates rest on the estimated cell counts or on the
+typical-only SRAM view. Values shown as ``TBD (first synthesis)`` are filled
+in from the first synthesis run.
+
+Port budgets
+~~~~~~~~~~~~
+
+The time left inside the block is the period less the setup uncertainty and
+the budget outside.
+
+=========================  ===============  ===========  ============  ===========
+interface                  edge             period (ps)  outside (ps)  inside (ps)
+=========================  ===============  ===========  ============  ===========
+grid link                  north            909          590           292
+particle link              west             909          410           472
+force link                 east             909          365           517
+AHB-Lite                   south            2,000        1,000         973
+scan, shift modes          south            10,000       5,000         4,973
+pipe edge, each side       inner pipe edge  909          441           441
+=========================  ===============  ===========  ============  ===========
+
+The grid link leaves about 290 ps inside. The table below splits it for the
+two paths that matter. The delays are from the SS library at the aged derate
+of 1.113, with an ideal clock and no wire, so they are estimates.
+
+====================  ================================================================  ===
+path                  item                                                              ps
+====================  ================================================================  ===
+``grid_data`` in      setup of the edge flop (``DFFHQNx1``)                             16
+``grid_data`` in      left for the wire from the pin and hold padding                   276
+``grid_ready`` out    clock to output of the ready flop                                 52
+``grid_ready`` out    reset gate (``AND2x2``)                                           28
+``grid_ready`` out    output buffer (``BUFx4``) into 10 fF                              46
+``grid_ready`` out    left for the clock latency at the flop and the wire to the pin    166
+====================  ================================================================  ===
+
+Note that the clock latency at the ready flop counts against the output path.
+The north-edge flops are far from the ``core_clk`` pin at the south end, so
+the clock tree must reach them with less than about 160 ps of insertion
+delay. The input flops see the same latency as a hold requirement, because the
+minimum input delay is zero. Their hold padding fits in the 276 ps that the
+input path leaves.
+
+Grid store
+~~~~~~~~~~
+
+==============================  ================================  ==========
+quantity                        derivation                        value
+==============================  ================================  ==========
+points in a brick               19 x 19 x 11                      3,971
+words in a brick                two 32-bit points a 64-bit word   1,986
+words in each SRAM of a buffer  1,986 / 8, rounded up             249 of 256
+store SRAMs                     two buffers of 8                  16
+==============================  ================================  ==========
+
+Two buffers let one brick fill while the other is swept.
+
+Plane ring and particle buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pipe's plane has 11 x 11 = 121 points, which is 61 two-point beats. A ring
+slot is given 64 words. Eight slots take 512 words, which is two SRAMs, with
+32 words of each slot in each SRAM (even words in one, odd words in the
+other). The sweep of bin ``k`` reads planes ``k`` to ``k+3``, and the other
+four slots take the next planes ahead of it. Because slots are assigned by the
+count of planes received across bricks, the first planes of the next brick
+do not land in a slot that the last bin of the current brick still reads.
+
+The particle buffer holds two banks of 128 records of 64 bits, one bank for
+each brick in flight. That is 256 words, one SRAM. The pipe has three SRAMs
+and the block 28.
+
+Lane work
+~~~~~~~~~
+
+=======================================================  =====  =====  =====
+``LANES``                                                1      2      3
+=======================================================  =====  =====  =====
+particles a brick at the design density                  128    256    384
+particles a bin of a tile (8 bins)                       4      8      12
+slots a pass, ``LANES * (12 - LANE_DEPTH)``              4      8      12
+``SLOTS``                                                8      16     24
+cycles a particle for the block, ``64 / (4 * LANES)``    16     8      5.3
+cycles of lane work a brick                              2,048  2,048  2,048
+=======================================================  =====  =====  =====
+
+A tile at the design density has ``32 * LANES`` particles, and each pipe
+retires ``LANES`` pairs a cycle, so a brick takes ``32 * LANES * 64 / LANES``
+= 2,048 cycles of lane work. Loading a brick takes 1,986 beats at one beat a
+cycle, which leaves 62 cycles (3%) of margin. At the design density a bin is
+one full pass.
+
+Store and link bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each store SRAM is single-ported. A brick writes 1,986 words, spread as
+``w%8`` over the 8 SRAMs of its buffer, 249 to each. A pipe's row of 11
+points spans 6 words whatever the parity of its first point, so a plane costs
+66 reads for each pipe, 726 a brick, and 2,904 for the four pipes, about 363
+for each SRAM. An SRAM thus serves about 612 accesses in the 2,048 cycles of a
+brick, 30% of its cycles.
+
+The crossbar sends 61 beats a plane to each pipe, 671 a brick, which uses 33%
+of each 64-bit bus. In the ring these 671 writes fall about 336 on each SRAM
+(16%), and the rest of the ring's cycles serve the sweep. At the design
+density a force record leaves every 8 cycles, 12.5% of the force link.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+Only M7 crosses a pipe, and M7 runs vertically. The particle and force links
+must therefore cross the die east to west inside the 12 um channels, with
+their pins on the edge within the channel's height.
+
+=============================  ==================================  ==================================
+item                           signals                             room
+=============================  ==================================  ==================================
+particle link, west channel    67 (64 data, valid, last, ready)    250 M4 and 187 M6 tracks in 12 um
+force link, east channel       130 (128 data, valid, ready)        250 M4 and 187 M6 tracks in 12 um
+pipe pins, inner edge          279 with 5 scan chains              2,250 M4 tracks in 108 um
+=============================  ==================================  ==================================
+
+The force link is the tightest. Its 130 pins on M4 and M6 take about one
+track in three, and the channel also holds the merger's output registers.
+
+Pipe outline
+~~~~~~~~~~~~
+
+The slots set much of the pipe's size. Each slot holds 9 fraction powers of
+12 bits (108), a base cell (11), a buffer address (8), three accumulators of
+48 bits (144) and a valid bit, 272 flops. Sixteen slots are 4,352 flops, about
+1,590 um\ :sup:`2` as ``SDFHx1`` scan flops (0.3645 um\ :sup:`2` each). This is
+an estimate.
+
+The pipe outline is sized for 54% utilization, counting standard cells and
+SRAMs over the core. The die is kept at 1.5:1, with the central column 110 um
+wide and a 12 um channel. With pipe area ``A``, height ``h`` and width ``w``,
+``2w + 110 = 1.5 (2h + 12)``, which gives ``w = 1.5h - 46`` and
+``h = (46 + sqrt(2116 + 6A)) / 3``.
+
+=====================  ===============================  ==================  =======================
+quantity (um, um2)     derivation                       estimate            first synthesis
+=====================  ===============================  ==================  =======================
+SRAM area              3 x 16.72 x 42                   2,107               2,107
+standard cell area     from synthesis                   4,600               TBD (first synthesis)
+pipe area ``A``        (cells + SRAMs) / 0.54           12,420              TBD (first synthesis)
+pipe height ``h``      formula above                    108                 TBD (first synthesis)
+pipe width ``w``       ``1.5h - 46``                    115                 TBD (first synthesis)
+die                    ``(2w + 110) x (2h + 12)``       340 x 228           TBD (first synthesis)
+=====================  ===============================  ==================  =======================
+
+The central column is set by the SRAMs and the pipe height, not by the top
+logic. Four rows of SRAMs are 168 um tall, which leaves 60 um of the 228 um
+for the north and south strips. Four SRAM widths are 67 um, which leaves about
+14 um for each of the three strips in 110 um. The column and channels offer
+about 16,600 um\ :sup:`2` for the top's 14,000 cells, so the top places at a
+low density.
+
+Scan chains
+~~~~~~~~~~~
+
+A level's chain count is its flop count over 1,500, rounded up, fixed at the
+first synthesis before the pins. *Starling-FIE interface* currently gives 5
+chains a pipe and 5 at the top (4 on ``core_clk``, 1 on ``fabric_clk``), which
+hold up to 7,500 flops at each level.
+
+=====================  =======================  =======================
+level                  flops                    chains
+=====================  =======================  =======================
+pipe                   TBD (first synthesis)    TBD (first synthesis)
+top, ``core_clk``      TBD (first synthesis)    TBD (first synthesis)
+top, ``fabric_clk``    TBD (first synthesis)    TBD (first synthesis)
+=====================  =======================  =======================
+
+A chain of 1,500 flops takes 15 us to load at 100 MHz.
+
+Known risks
+-----------
+
+======================  ==============================================================
+risk                    answer in the plan
+======================  ==============================================================
+grid link budget        The grid link leaves about a third of a cycle inside, and the
+                        aged ready path can carry almost no logic. Inputs go straight
+                        into edge flops. ``grid_ready`` leaves a flop that is computed
+                        a cycle ahead from the skid buffer's fill, with only the reset
+                        gate and the output buffer after it, and the skid buffer has
+                        room for the beats already on their way. The port registers
+                        are placed against the north pins, and the clock tree reaches
+                        them with less than about 160 ps.
+crossbar slew           The crossbar drives 64-bit buses from the central store into
+                        four pipes under a 90 ps slew limit. Registers sit in the
+                        store's outer strips and at the pipe pins, with repeaters
+                        between, and credit flow control keeps ready off the long
+                        wires.
+11-cycle bound          A fixed-latency lane with delay lines, and a pass capped at
+                        ``LANES * (12 - LANE_DEPTH)`` slots. RTL assertions check the
+                        bound on each pair.
+one-cycle accumulate    A 48-bit add of up to ``LANES`` contributions, with the slot
+                        registers placed next to the lane outputs.
+full lanes              Reaching 8 cycles a particle needs the lanes busy in each
+                        cycle. The sweep issues from a lookahead queue, the next
+                        pass's slots load during the current pass, and ring slots are
+                        counted across bricks.
+store column            Four rows of four SRAMs are 168 um tall, which leaves strips
+                        of about 25 um to the north and south for the port logic.
+pipe SRAMs              Three pipe SRAMs do not stack along a 108 um edge. The first
+                        floorplan settles their arrangement.
+SRAM timing view        The view is typical only. The SRAMs get a late derate of 1.10
+                        fresh and 1.166 aged, and figures that rest on the view are
+                        marked as estimates.
+======================  ==============================================================
