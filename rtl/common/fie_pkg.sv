@@ -2,7 +2,7 @@
 package fie_pkg;
 
   // Lane sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int LANE_DEPTH = 8;
   localparam int PASS_SLOTS = LANES * (12 - LANE_DEPTH);
   localparam int SLOTS = 2 * PASS_SLOTS;
