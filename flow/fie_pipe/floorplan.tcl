@@ -1,0 +1,55 @@
+# Pipe outline
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+lassign $::env(FIE_SCAN_MAP) plain_prefix scan_prefix
+
+# Sum cell and SRAM areas, and the area that the scan swap adds
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[string match "${plain_prefix}*" $name]} {
+    set twin [$db findMaster [string map [list $plain_prefix $scan_prefix] $name]]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu) - $area}]
+    incr flops
+  }
+}
+
+# Size the core for the target utilization after scan, tree and repair
+set growth $::env(FIE_GROWTH)
+set needed [expr {($cell_area + $scan_area) * (1.0 + $growth) + $macro_area}]
+set core_area [expr {$needed / ($::env(FIE_UTILIZATION) / 100.0)}]
+foreach library [$db getLibs] {
+  set site [$library findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set width [expr {sqrt($core_area / $::env(FIE_ASPECT))}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+
+# Set the die around it
+set margin $::env(FIE_CORE_MARGIN)
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+puts [format "Outline: cells %.1f um2 (%d flops, scan adds %.1f), SRAMs %.1f um2, growth %.0f%%" \
+  $cell_area $flops $scan_area $macro_area [expr {$growth * 100}]]
+puts [format "Outline: core %.2f x %.2f um at %s%%, die %.2f x %.2f um" \
+  $width $height $::env(FIE_UTILIZATION) $die_width $die_height]

@@ -1,0 +1,46 @@
+# Top outline
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the pipe master among the instances
+set pipe_master NULL
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] eq $::env(FIE_PIPE)} {
+    set pipe_master $master
+    break
+  }
+}
+if {$pipe_master eq "NULL"} {
+  error "outline: no instance of $::env(FIE_PIPE) in [$block getName]"
+}
+set pipe_width [expr {double([$pipe_master getWidth]) / $dbu}]
+set pipe_height [expr {double([$pipe_master getHeight]) / $dbu}]
+
+# Stack two pipes and their channel in a column, then widen to the ratio
+set margin $::env(FIE_CORE_MARGIN)
+set core_height [expr {2 * $pipe_height + $::env(FIE_CHANNEL)}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$die_height * $::env(FIE_DIE_RATIO)}]
+set core_width [expr {$die_width - 2 * $margin}]
+set column [expr {$core_width - 2 * $pipe_width}]
+
+# Check that the store's two SRAM pairs and three strips fit the column
+set sram NULL
+foreach library [[ord::get_db] getLibs] {
+  set sram [$library findMaster $::env(FIE_SRAM)]
+  if {$sram ne "NULL"} {
+    break
+  }
+}
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set strip [expr {($column - 4 * $sram_width) / 3}]
+if {$strip < $::env(FIE_STRIP_MIN)} {
+  error [format "outline: strips of %.1f um in a %.1f um column, under %s um" $strip $column $::env(FIE_STRIP_MIN)]
+}
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+puts [format "Outline: pipe %.2f x %.2f um, die %.2f x %.2f um, column %.2f um, strips %.2f um" \
+  $pipe_width $pipe_height $die_width $die_height $column $strip]

@@ -1,0 +1,104 @@
+# Port registers at their edges
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+lassign $::env(FIE_SCAN_MAP) plain_prefix scan_prefix
+set depth [expr {round($::env(FIE_PORT_DEPTH) * $dbu)}]
+
+# Find the column and the channels from the pipes' places
+set column_left $core_right
+set column_right $core_left
+set channel_bottom $core_bottom
+set channel_top $core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(FIE_PIPE)} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xCenter] < ($core_left + $core_right) / 2} {
+    set column_left [expr {min($column_left, [$box xMax])}]
+  } else {
+    set column_right [expr {max($column_right, [$box xMin])}]
+  }
+  if {[$box yCenter] < ($core_bottom + $core_top) / 2} {
+    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+  } else {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
+dict set boxes north [list $column_left [expr {$core_top - $depth}] $column_right $core_top]
+dict set boxes west [list $core_left $channel_bottom [expr {$core_left + $depth}] $channel_top]
+dict set boxes east [list [expr {$core_right - $depth}] $channel_bottom $core_right $channel_top]
+
+# Widen a box to the whole row pieces that it touches, since the placer
+# counts only rows that lie wholly inside a region
+proc whole_rows {block box} {
+  lassign $box left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top
+        && [$row_box xMax] > $left && [$row_box xMin] < $right} {
+      set left [expr {min($left, [$row_box xMin])}]
+      set right [expr {max($right, [$row_box xMax])}]
+    }
+  }
+  return [list $left $bottom $right $top]
+}
+
+# Collect the registers within a few gates of a port
+proc port_registers {bterm scan_prefix} {
+  set found {}
+  set pending [list [list [$bterm getNet] 0]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$input != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match "${scan_prefix}*" [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {$level < $::env(FIE_PORT_LEVELS) && ![[$inst getMaster] isBlock]} {
+        foreach next [$inst getITerms] {
+          if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend pending [list [$next getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Group each interface's registers into an inclusive region at its edge
+foreach {pattern edge} $::env(FIE_PORT_REGIONS) {
+  set members {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend members {*}[port_registers $bterm $scan_prefix]
+    }
+  }
+  set members [lsort -unique $members]
+  set name "ports_$edge"
+  set box [whole_rows $block [dict get $boxes $edge]]
+  dict set boxes $edge $box
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Regions: %d registers of %s in %s, %.1f x %.1f um" [llength $members] $pattern $name \
+    [expr {double([lindex [dict get $boxes $edge] 2] - [lindex [dict get $boxes $edge] 0]) / $dbu}] \
+    [expr {double([lindex [dict get $boxes $edge] 3] - [lindex [dict get $boxes $edge] 1]) / $dbu}]]
+}
