@@ -1,0 +1,167 @@
+# Starling-FIE top-level constraints
+
+# Select the mode
+# FIE_MODE is func_fresh, func_aged, shift_fresh or shift_aged. Left unset, the flow gets the aged
+# functional constraints with scan_en free, so that repair also sees the scan paths.
+if {[info exists ::FIE_MODE]} {
+  set fie_mode $::FIE_MODE
+} elseif {[info exists ::env(FIE_MODE)]} {
+  set fie_mode $::env(FIE_MODE)
+} else {
+  set fie_mode flow
+}
+if {$fie_mode ni {func_fresh func_aged shift_fresh shift_aged flow}} {
+  error "FIE_MODE is $fie_mode, and must be func_fresh, func_aged, shift_fresh, shift_aged or flow"
+}
+set fie_shift [string match shift_* $fie_mode]
+set fie_age [expr {[string match *_fresh $fie_mode] ? "fresh" : "aged"}]
+
+# Locate the grade output
+if {[info exists ::env(FIE_GRADE_DIR)]} {
+  set fie_grade_dir $::env(FIE_GRADE_DIR)
+} else {
+  set fie_grade_dir [file join [file dirname [file dirname [file normalize [info script]]]] build grade]
+}
+if {![file exists [file join $fie_grade_dir $fie_age.sdc]]} {
+  error "[file join $fie_grade_dir $fie_age.sdc] is missing: run scripts/grade.py first"
+}
+
+# Clocks
+set core_period [expr {$fie_shift ? 10000.0 : 909.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+set fabric_period [expr {$fie_shift ? 10000.0 : 2000.0}]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 27 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
+
+# Test pins by mode
+if {$fie_mode in {func_fresh func_aged}} {
+  # Functional operation runs with scan shift and the reset bypass off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$fie_mode eq "flow"} {
+  # Hold the static reset bypass off in the flow. Through the bypass it reaches the ready outputs,
+  # whose budgets leave no room for a port delay, and the shift modes time it.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$fie_shift} {
+  # Shift holds every scan flop on its scan input and every clock gate open.
+  set_case_analysis 1 [get_ports scan_en]
+  # The tester drives the resets directly around their synchronizers while shifting.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates and design rules
+source [file join $fie_grade_dir $fie_age.sdc]
+
+# Port budget helper
+source /opt/signoff/sdc.tcl
+
+# core_clk interfaces
+set core_outside [at_mean_arrival core_clk]
+set core_rest [expr {$fie_shift ? 5000.0 : 0.5 * $core_period}]
+
+# Grid link, north edge
+set grid_budget [expr {$fie_shift ? 5000.0 : 590.0}]
+set grid_inputs [get_ports {grid_valid grid_last grid_data[*]}]
+set_input_delay {*}$core_outside -min 0 $grid_inputs
+set_input_delay {*}$core_outside -max $grid_budget $grid_inputs
+set_output_delay {*}$core_outside -min 0 [get_ports grid_ready]
+set_output_delay {*}$core_outside -max $grid_budget [get_ports grid_ready]
+
+# Particle link, west edge
+set part_budget [expr {$fie_shift ? 5000.0 : 410.0}]
+set part_inputs [get_ports {part_valid part_last part_data[*]}]
+set_input_delay {*}$core_outside -min 0 $part_inputs
+set_input_delay {*}$core_outside -max $part_budget $part_inputs
+set_output_delay {*}$core_outside -min 0 [get_ports part_ready]
+set_output_delay {*}$core_outside -max $part_budget [get_ports part_ready]
+
+# Force link, east edge
+set force_budget [expr {$fie_shift ? 5000.0 : 365.0}]
+set_input_delay {*}$core_outside -min 0 [get_ports force_ready]
+set_input_delay {*}$core_outside -max $force_budget [get_ports force_ready]
+set force_outputs [get_ports {force_valid force_data[*]}]
+set_output_delay {*}$core_outside -min 0 $force_outputs
+set_output_delay {*}$core_outside -max $force_budget $force_outputs
+
+# Scan chains on core_clk
+# The last of the top's own chains runs on fabric_clk, and every other chain, those of the pipes
+# included, on core_clk.
+set fabric_chain 4
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain != $fabric_chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$core_outside -max $core_rest $core_scan_in
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_output_delay {*}$core_outside -max $core_rest $core_scan_out
+
+# Scan enable, free only in the flow
+if {$fie_mode eq "flow"} {
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
+}
+
+# Core reset
+# core_rst_n is asynchronous. It clears the reset synchronizer and gates the ready outputs at once,
+# so bound every path from it to one cycle in place of a port budget, and skip hold. The bound
+# counts the output delay too where the reset reaches a ready output.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Core reset release
+# The synchronizer's output rises a cycle before the top's registered reset, while every ready and
+# valid register is still held low, so its release never changes a port. The assertion
+# core_release_quiet in starling_fie checks that in every run of the testbench.
+set_false_path -from [get_cells {u_core_reset_sync.u_sync.stage2*}] -to [get_ports {grid_ready part_ready force_valid}]
+
+# fabric_clk interfaces
+set fabric_outside [at_mean_arrival fabric_clk]
+set fabric_rest [expr {$fie_shift ? 5000.0 : 0.5 * $fabric_period}]
+
+# AHB-Lite slave, south edge
+set ahb_budget [expr {$fie_shift ? 5000.0 : 1000.0}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_input_delay {*}$fabric_outside -max $ahb_budget $ahb_inputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_outputs
+
+# Scan chain on fabric_clk
+set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric_outside -max $fabric_rest [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -max $fabric_rest [get_ports "scan_out\[$fabric_chain\]"]
+
+# Fabric reset
+# fabric_rst_n is asynchronous. It clears the reset synchronizer and drops ahb_hreadyout at once,
+# so bound every path from it to one cycle in place of a port budget, and skip hold.
+set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Fabric reset release
+# As for the core reset: ahb_hreadyout's register is still held low when the synchronizer releases,
+# which the assertion fabric_release_quiet in starling_fie checks.
+set_false_path -from [get_cells {u_fabric_reset_sync.u_sync.stage2*}] -to [get_ports ahb_hreadyout]
+
+# Crossings between core_clk and fabric_clk
+# The clocks are asynchronous. Every crossing is a two-flop synchronizer or data held steady behind a
+# synchronized handshake, so bound its delay to one core cycle, which keeps a bundle ahead of its
+# qualifier, and skip hold, which has no meaning between unrelated edges.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 909
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 909
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

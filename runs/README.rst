@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis on a committed state. A run
+that decided something has a record of its own beside this table. Slack is
+setup at SS with the aged derates and hold at FF unless the record says
+otherwise; area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 12 9 9 8 9 7 14
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 1
+     - fie_pipe, 2 lanes
+     - d01d672
+     - synthesis
+     - -43
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61,395 cells
+   * - 2
+     - fie_pipe, 1 lane
+     - d01d672
+     - synthesis
+     - +2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,603
+   * - 3
+     - fie_pipe
+     - b4673d7
+     - placement
+     - +36.3
+     - 0
+     - -10.0
+     - n/a
+     - n/a
+     - 6,210
+   * - 4
+     - starling_fie
+     - b4673d7
+     - placement
+     - -37.9
+     - -252
+     - +26.9
+     - n/a
+     - n/a
+     - see record
+
+Records
+-------
+
+- ``001_lanes.rst``: trial synthesis at two lanes and one lane, and the
+  choice of ``LANES``.
+- ``002_first_placement.rst``: first placement of both levels on the designed
+  floorplan.
