@@ -125,7 +125,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 # The synchronizer's output rises a cycle before the top's registered reset, while every ready and
 # valid register is still held low, so its release never changes a port. The assertion
 # core_release_quiet in starling_fie checks that in every run of the testbench.
-set_false_path -from [get_cells {u_core_reset_sync.u_sync.stage2*}] -to [get_ports {grid_ready part_ready force_valid}]
+set core_release [get_cells -quiet {u_core_reset_sync.u_sync.stage2*}]
+if {[llength $core_release] == 0} {
+  # Synthesis keeps the hierarchy, so there the flop carries its module path.
+  set core_release [get_cells {u_core_reset_sync/u_sync/stage2*}]
+}
+set_false_path -from $core_release -to [get_ports {grid_ready part_ready force_valid}]
 
 # fabric_clk interfaces
 set fabric_outside [at_mean_arrival fabric_clk]
@@ -155,7 +160,11 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # Fabric reset release
 # As for the core reset: ahb_hreadyout's register is still held low when the synchronizer releases,
 # which the assertion fabric_release_quiet in starling_fie checks.
-set_false_path -from [get_cells {u_fabric_reset_sync.u_sync.stage2*}] -to [get_ports ahb_hreadyout]
+set fabric_release [get_cells -quiet {u_fabric_reset_sync.u_sync.stage2*}]
+if {[llength $fabric_release] == 0} {
+  set fabric_release [get_cells {u_fabric_reset_sync/u_sync/stage2*}]
+}
+set_false_path -from $fabric_release -to [get_ports ahb_hreadyout]
 
 # Crossings between core_clk and fabric_clk
 # The clocks are asynchronous. Every crossing is a two-flop synchronizer or data held steady behind a

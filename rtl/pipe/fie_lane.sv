@@ -386,7 +386,7 @@ module fie_lane
 
   // Check that the held point is the one the pair was planned on
   property point_matches_plan;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       valid_fetch |-> history_valid[age_fetch] && (history_tag[age_fetch] == tag_fetch);
   endproperty
 

@@ -190,7 +190,7 @@ module fie_particle_buf
       shift <= item_data[51:48];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(bank_sent && (pending == 8'd0)))
       else $error("particle buffer: force sent for a bank with no pending record");
   end

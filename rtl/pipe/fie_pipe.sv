@@ -457,11 +457,11 @@ module fie_pipe
   assign scan_out = '0;
 
   // Check that the top never sends past its credits
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       !(plane_valid_q && plane_full))
     else $error("pipe: plane beat arrived with the plane queue full");
 
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       !(ptcl_valid_q && ptcl_full))
     else $error("pipe: particle beat arrived with the particle queue full");
 

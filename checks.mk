@@ -1,0 +1,131 @@
+# Starling-FIE checks and CI
+
+ifndef fie_pipe_RESULTS
+$(error checks.mk needs the level rules of the Makefile: include it at the end)
+endif
+
+include tools/checks_tools.mk
+
+CHECKS_DIR := $(BUILD)/checks
+PIPE_PLACED := $(fie_pipe_RESULTS)/3_place.odb
+TOP_PLACED := $(starling_fie_RESULTS)/3_place.odb
+PIPE_NETLIST := $(CHECKS_DIR)/fie_pipe/placed.v
+TOP_NETLIST := $(CHECKS_DIR)/starling_fie/placed.v
+KIT_LEFS := $(TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := sim/fakeram_256x64.v
+
+.PHONY: ci signoff-ci equiv-pipe early-pipe early-top floorplan-pipe floorplan-top floorplan-pipe-routed \
+  floorplan-top-routed scan-pipe scan-top xcheck \
+  test-grade test-floorplan test-scan test-xcheck netlist-pipe netlist-top
+
+# Placed netlists
+$(PIPE_NETLIST): $(PIPE_PLACED) scripts/write_netlist.tcl
+	$(call write_placed_netlist,$<,$@)
+
+$(TOP_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
+	$(call write_placed_netlist,$<,$@)
+
+netlist-pipe: $(PIPE_NETLIST)
+netlist-top: $(TOP_NETLIST)
+
+# Sign-off groups that need only the sources
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+signoff-ci:
+	signoff run signoff/starling_fie.toml --only $(CI_SIGNOFF_CHECKS) -j $(CHECK_THREADS) --out $(CHECKS_DIR)/signoff_ci
+
+# Equivalence of the placed pipe, scan held off
+equiv-pipe: $(PIPE_NETLIST)
+	$(call check_equivalence,fie_pipe,$(PIPE_RTL),$(PIPE_NETLIST),$(BUILD)/fie_pipe/synth/stages,$(CHECKS_DIR)/equiv_pipe,$(EQUIV_PIPE_JOB),scan_out)
+
+# Constraints and taps before routing
+early-pipe: $(PIPE_PLACED)
+	signoff run signoff/fie_pipe.toml --early $(BUILD)/fie_pipe/placed.def -j $(CHECK_THREADS) --out $(CHECKS_DIR)/early_pipe
+
+early-top: $(BUILD)/starling_fie/synth.v
+	signoff run signoff/starling_fie.toml --early $< -j $(CHECK_THREADS) --out $(CHECKS_DIR)/early_top
+
+# Floorplan and scan targets of the placed and routed levels
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --level $(1) --stage $(2) --def $(3) \
+  --chains $(BUILD)/$(1)/scan_chains.txt --settings flow/common.mk flow/$(1)/config.mk \
+  --limits signoff/$(1).limits.toml --package rtl/common/fie_pkg.sv --lef $(KIT_LEFS) $(4)
+
+floorplan-pipe: $(PIPE_PLACED)
+	$(call FLOORPLAN_CHECK,fie_pipe,placed,$(BUILD)/fie_pipe/placed.def)
+
+floorplan-top: $(TOP_PLACED)
+	$(call FLOORPLAN_CHECK,starling_fie,placed,$(BUILD)/starling_fie/placed.def,$(PIPE_VIEWS)/fie_pipe.lef)
+
+floorplan-pipe-routed: $(BUILD)/fie_pipe/final.def
+	$(call FLOORPLAN_CHECK,fie_pipe,routed,$<)
+
+floorplan-top-routed: $(BUILD)/starling_fie/final.def
+	$(call FLOORPLAN_CHECK,starling_fie,routed,$<,$(PIPE_VIEWS)/fie_pipe.lef)
+
+# Scan shift through every chain of the placed netlists
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --kit-models $(KIT_MODELS) --model $(SRAM_MODEL) \
+  --simulate "$(SCAN_SIMULATE)" --hold scan_en=1
+
+scan-pipe: $(PIPE_NETLIST)
+	$(SCAN_SHIFT) --top fie_pipe --netlist $(PIPE_NETLIST) --chains $(BUILD)/fie_pipe/scan_chains.txt \
+	  --hold core_rst_n=1 --out $(CHECKS_DIR)/scan_pipe
+
+scan-top: $(TOP_NETLIST) $(PIPE_NETLIST)
+	$(SCAN_SHIFT) --top starling_fie --netlist $(TOP_NETLIST) --netlist $(PIPE_NETLIST) \
+	  --chains $(BUILD)/starling_fie/scan_chains.txt --partition-chains $(BUILD)/fie_pipe/scan_chains.txt --partitions 4 \
+	  --hold test_mode=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_DIR)/scan_top
+
+# Control outputs after each reset, on RTL
+xcheck:
+	$(PYTHON) scripts/four_state.py --config tests/cases/four_state_pipe.toml --simulate "$(XCHECK_SIMULATE)" \
+	  --out $(CHECKS_DIR)/xcheck_pipe
+	$(PYTHON) scripts/four_state.py --config tests/cases/four_state_top.toml --simulate "$(XCHECK_SIMULATE)" \
+	  --out $(CHECKS_DIR)/xcheck_top
+
+# Tests of the project's own scripts
+test-grade:
+	$(PYTHON) tests/test_grade.py
+
+test-floorplan: $(PIPE_PLACED)
+	$(PYTHON) tests/test_check_floorplan.py --pipe-def $(BUILD)/fie_pipe/placed.def \
+	  --pipe-chains $(BUILD)/fie_pipe/scan_chains.txt --lef $(KIT_LEFS) \
+	  $(if $(wildcard $(BUILD)/starling_fie/placed.def),--top-def $(BUILD)/starling_fie/placed.def \
+	    --top-chains $(BUILD)/starling_fie/scan_chains.txt --partition-lef $(PIPE_VIEWS)/fie_pipe.lef)
+
+test-scan: $(PIPE_NETLIST)
+	$(PYTHON) tests/test_scan_shift.py --netlist $(PIPE_NETLIST) --chains $(BUILD)/fie_pipe/scan_chains.txt \
+	  -- --top fie_pipe --kit-models $(KIT_MODELS) --model $(SRAM_MODEL) --simulate "$(SCAN_SIMULATE)" \
+	  --hold scan_en=1 --hold core_rst_n=1
+
+test-xcheck:
+	$(PYTHON) tests/test_four_state.py --simulate "$(XCHECK_SIMULATE)" \
+	  tests/cases/four_state_pipe.toml tests/cases/four_state_top.toml
+
+# CI: every step runs, and a step whose prerequisite step failed counts as
+# failed without running. Each entry is STEP or STEP:PREREQUISITE. The grade
+# runs on its own first, because the synthesis stamps list the grade files
+# as the Makefile is read, and would change on the next call otherwise.
+CI_STEPS ?= signoff-ci grade place-pipe:grade equiv-pipe:place-pipe early-pipe:place-pipe synth-top:place-pipe \
+  early-top:synth-top floorplan-pipe:place-pipe scan-pipe:place-pipe xcheck \
+  test-grade test-floorplan:place-pipe test-scan:place-pipe test-xcheck
+CI_OVERRIDES := TOOL_THREADS=$(CHECK_THREADS) NUM_CORES=$(CHECK_THREADS) CHECK_THREADS=$(CHECK_THREADS)
+
+ci:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; failures=""; summary=""; start_all=$$(date +%s); \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%%:*}; needs=$${entry#$$step}; needs=$${needs#:}; \
+	  if [ -n "$$needs" ] && echo " $$failures " | grep -q " $$needs "; then \
+	    echo "ci: $$step not run, because $$needs failed"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; summary="$$summary\n  $$step: not run"; \
+	    continue; \
+	  fi; \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(CI_OVERRIDES) $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "ci: $$step $$result in $$seconds s"; summary="$$summary\n  $$step: $$result, $$seconds s"; \
+	done; \
+	printf "ci: steps after %s s:$$summary\n" $$(( $$(date +%s) - start_all )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
