@@ -79,7 +79,9 @@
       "+test=bins +seed=5",
       "+test=malformed +seed=6",
       "+test=backpressure +seed=7",
-      "+test=ahb +seed=8"
+      "+test=ahb +seed=8",
+      "+test=test_mode +seed=9",
+      "+test=commit_poll +seed=10 +fabric_period_ns=0.8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -381,7 +381,8 @@ merge into one that takes the software copy as it is when the commit is
 applied.
 
 Configuration crossing. The core pulls the committed copy with a four-phase
-request and acknowledge after its own reset and after each commit. The core
+request and acknowledge after its own reset and after each commit. The
+crossing assumes no ratio between the two clocks. The core
 keeps its last complete copy until a new pull completes, so a pull cut by a
 reset of either domain changes nothing, and the core then pulls again. After
 the core reset and until the first pull completes, ``part_ready`` is low.
@@ -391,7 +392,11 @@ Resets
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own domain; ``test_mode`` high bypasses the synchronizers. Hold each
-reset low for at least four rising edges of its running clock.
+reset low for at least four rising edges of its running clock. Each
+synchronizer has two stages, and the released reset passes one more register
+before the logic takes it, so a ready output is first high after the fourth
+rising edge of its clock after the reset rises, or after the second with
+``test_mode`` high.
 
 While ``core_rst_n`` is low, ``grid_ready`` and ``part_ready`` are low and
 ``force_valid`` is low, from the moment it falls. Every brick, particle, force

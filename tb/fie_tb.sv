@@ -56,6 +56,8 @@ module fie_tb;
 
   localparam longint STALL_CYCLES = 15000;
   localparam int MAX_ERRORS = 20;
+  localparam int SYNC_STAGES = 2;
+  localparam int POLL_READS = 64;
 
   // Ports of the design
   logic core_clk;
@@ -249,6 +251,7 @@ module fie_tb;
   initial begin
     fabric_clk = 1'b0;
     fabric_period_ns = 2.0;
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
     #(0.37);
     forever begin
       #(fabric_period_ns / 2.0);
@@ -801,9 +804,14 @@ module fie_tb;
     core_reset_end();
   endtask
 
-  // The release passes a two-stage synchronizer, so no ready can rise before the second rising edge
+  // A release passes the two synchronizer stages, which test_mode bypasses, and one register before the
+  // flops behind the ready outputs take it on the next edge
+  function automatic int release_quiet_edges();
+    return (test_mode === 1'b1 ? 0 : SYNC_STAGES) + 1;
+  endfunction
+
   task automatic expect_synchronized_core_release();
-    for (int edge_count = 0; edge_count < 2; edge_count++) begin
+    for (int edge_count = 0; edge_count <= release_quiet_edges(); edge_count++) begin
       if (edge_count > 0)
         @(negedge core_clk);
       #(core_period_ns * 0.15);
@@ -863,13 +871,48 @@ module fie_tb;
   endtask
 
   task automatic expect_synchronized_fabric_release();
-    for (int edge_count = 0; edge_count < 2; edge_count++) begin
+    for (int edge_count = 0; edge_count <= release_quiet_edges(); edge_count++) begin
       if (edge_count > 0)
         @(negedge fabric_clk);
       #(fabric_period_ns * 0.15);
       if (ahb_hreadyout !== 1'b0)
         fail($sformatf("ahb_hreadyout high before rising edge %0d after the fabric reset ended", edge_count + 1));
     end
+  endtask
+
+  // Count the rising edges from a reset release until the ready output is high
+  task automatic measure_core_release(output int edges);
+    core_reset_start();
+    core_cycles(8);
+    core_slot();
+    core_rst_n = 1'b1;
+    edges = 0;
+    #(core_period_ns * 0.15);
+    while (grid_ready !== 1'b1 && edges < 100) begin
+      @(negedge core_clk);
+      #(core_period_ns * 0.15);
+      edges++;
+    end
+    $display("bench: grid_ready high after rising edge %0d of the core release, test_mode %b", edges, test_mode);
+    if (edges <= release_quiet_edges())
+      fail($sformatf("grid_ready high after rising edge %0d of the core release, test_mode %b", edges, test_mode));
+  endtask
+
+  task automatic measure_fabric_release(output int edges);
+    fabric_reset_start();
+    fabric_cycles(6);
+    fabric_slot();
+    fabric_rst_n = 1'b1;
+    edges = 0;
+    #(fabric_period_ns * 0.15);
+    while (ahb_hreadyout !== 1'b1 && edges < 100) begin
+      @(negedge fabric_clk);
+      #(fabric_period_ns * 0.15);
+      edges++;
+    end
+    $display("bench: ahb_hreadyout high after rising edge %0d of the fabric release, test_mode %b", edges, test_mode);
+    if (edges <= release_quiet_edges())
+      fail($sformatf("ahb_hreadyout high after rising edge %0d of the fabric release, test_mode %b", edges, test_mode));
   endtask
 
   // The bus must answer soon after a fabric reset ends
@@ -1375,6 +1418,110 @@ module fie_tb;
     expect_idle_status();
   endtask
 
+  task automatic test_test_mode();
+    int functional_core;
+    int functional_fabric;
+    int bypass_core;
+    int bypass_fabric;
+
+    // Release latency through the synchronizers, then around them
+    measure_fabric_release(functional_fabric);
+    measure_core_release(functional_core);
+    expect_ready_after_reset();
+    fabric_slot();
+    test_mode = 1'b1;
+    measure_fabric_release(bypass_fabric);
+    measure_core_release(bypass_core);
+    expect_ready_after_reset();
+    if (functional_fabric - bypass_fabric != SYNC_STAGES)
+      fail($sformatf("ahb_hreadyout rose %0d edges after the fabric release with test_mode low and %0d with it high, %0d apart expected",
+                     functional_fabric, bypass_fabric, SYNC_STAGES));
+    if (functional_core - bypass_core != SYNC_STAGES)
+      fail($sformatf("grid_ready rose %0d edges after the core release with test_mode low and %0d with it high, %0d apart expected",
+                     functional_core, bypass_core, SYNC_STAGES));
+
+    // Resets in mid-traffic with the synchronizers bypassed, and a transfer offered in the first ready cycle
+    force_ready_pct = 50;
+    send(DEF_SMALL + 1);
+    while (records_checked < 5)
+      @(negedge core_clk);
+    fabric_reset_start();
+    fabric_cycles(2);
+    void'(ahb_push(1'b1, REG_SCALE_X, HTRANS_NONSEQ, 1'b0, 3'd2, '0, 1'b0, 1'b1, 32'h0000_1000, '1, 0));
+    fabric_cycles(3);
+    fabric_reset_end();
+    expect_bus_after_reset();
+    wait_forces("fabric reset with test_mode high");
+    send(DEF_SMALL + 2);
+    while (!(grid_def == DEF_SMALL + 2 && grid_beat > 700))
+      @(negedge core_clk);
+    core_reset_start();
+    core_cycles(2);
+    void'(new_epoch(4'b0001));
+    send(DEF_SMALL + 4);
+    core_cycles(4);
+    core_reset_end();
+    force_ready_pct = 100;
+    wait_forces("core reset with test_mode high");
+    set_config(2);
+    send(DEF_SMALL + 5);
+    wait_forces("commit with test_mode high");
+    expect_errors();
+    expect_idle_status();
+  endtask
+
+  // Read COMMIT in every bus cycle after a commit, and open a brick as soon as it reads low, so that brick
+  // must take the new configuration. The run uses a fabric clock faster than the core clock, because at
+  // 500 MHz the core holds the copy before any read could see COMMIT[0] fall early.
+  task automatic test_commit_poll(input int trials);
+    int config_index;
+    config_index = 1;
+    set_config(config_index);
+    for (int trial = 0; trial < trials; trial++) begin
+      int first_tag;
+      int next_tag;
+      bit cleared;
+      longint cleared_cycle;
+      longint taken_before;
+      config_index = config_index == 2 ? 3 : 2;
+      wait_forces($sformatf("commit poll %0d", trial));
+      write_config(config_index);
+      commit();
+
+      // Queue back-to-back reads and act on the edge that ends the first one that reads low
+      first_tag = ahb_next_tag;
+      for (int read = 0; read < POLL_READS; read++)
+        void'(ahb_push(1'b1, REG_COMMIT, HTRANS_NONSEQ, 1'b0, 3'd2, '0, 1'b0, 1'b0, '0, '0, 0));
+      next_tag = first_tag;
+      cleared = 1'b0;
+      while (!cleared && next_tag < first_tag + POLL_READS) begin
+        @(posedge fabric_clk);
+        while (!cleared && ahb_result.exists(next_tag)) begin
+          if (ahb_result[next_tag][0] === 1'b0)
+            cleared = 1'b1;
+          else
+            next_tag++;
+        end
+      end
+      if (!cleared) begin
+        fail($sformatf("COMMIT[0] still high after %0d back-to-back reads", POLL_READS));
+        return;
+      end
+      cleared_cycle = cycle;
+      taken_before = part_beats_taken;
+      void'(new_epoch(4'(1 << config_index)));
+      send(DEF_SMALL + trial % 8);
+      while (part_beats_taken == taken_before)
+        @(negedge core_clk);
+      $display("bench: COMMIT read low after %0d reads, configuration %0d, first particle beat taken %0d cycles later",
+               next_tag - first_tag + 1, config_index, cycle - cleared_cycle);
+      ahb_all_done();
+    end
+    wait_forces("commit poll");
+    expect_errors();
+    expect_idle_status();
+  endtask
+
   // Main sequence
   initial begin
     last_record_cycle = 0;
@@ -1424,6 +1571,8 @@ module fie_tb;
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "ahb": test_ahb();
+      "test_mode": test_test_mode();
+      "commit_poll": test_commit_poll(4);
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finished = 1'b1;
