@@ -25,11 +25,12 @@ define synthesize
 	@grep -h "FLOW-040\|PROOF-001" $(4)/synth.log
 endef
 
-# Place and route: the flow's scripts run on this in place of OpenROAD
+# Place and route: the flow's scripts run on this in place of OpenROAD, and
+# its own per-net layer setting holds the clock trunk to the grade's layers
 PNR_TOOL := laypnr
 PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR_TOOL)
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=$(PNR_TOOL) FIE_NET_LAYERS_TCL=$(abspath $(TOOLS_DIR)hooks/net_layers.tcl)
 
 # Simulation: $(SIMULATE) -f FILES.f --top TB --seed N
 SIM_TOOL := poppy
