@@ -29,6 +29,12 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Flops only where a scan twin exists; scan and gate cells only as instantiated
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
+# Scripts of the stages after placement
+CTS_SCRIPTS := flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/stage_report.tcl $(wildcard tools/hooks/*.tcl)
+GRT_SCRIPTS := flow/scripts/grt_settings.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl
+FINAL_SCRIPTS := flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
+
 # Settings given on the command line that change a layout
 LAYOUT_OVERRIDES = $(filter FIE_% SDC_% %_SDC,$(MAKEOVERRIDES))
 
@@ -112,44 +118,85 @@ $$($(1)_DIR)/stamps/place.out.sha: $$($(1)_RESULTS)/3_place.odb FORCE
 place-$(2): $$($(1)_RESULTS)/3_place.odb
 	@cat $$($(1)_DIR)/place_report.txt
 
-# Clock tree
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/place.out.sha
+# Clock tree: trunk, leaf levels, balance and repair
+$$($(1)_DIR)/stamps/cts.sha: FORCE
+	$$(call hash_stamp,$$($(1)_CONFIG) $$(CTS_SCRIPTS) $$(wildcard $(BUILD)/grade/*.tcl),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/place.out.sha $$($(1)_DIR)/stamps/cts.sha
 	$$($(1)_ORFS) do-cts
 
 $$($(1)_DIR)/stamps/cts.out.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
 	$$(call hash_stamp,$$<)
 
 cts-$(2): $$($(1)_RESULTS)/4_cts.odb
+	@cat $$($(1)_DIR)/4_cts_report.txt
 
-# Routing
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/cts.out.sha
-	$$($(1)_ORFS) do-route
+# Global route with repair, then detailed route and fill cells
+$$($(1)_DIR)/stamps/grt.sha: FORCE
+	$$(call hash_stamp,$$($(1)_CONFIG) $$(GRT_SCRIPTS),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/cts.out.sha $$($(1)_DIR)/stamps/grt.sha
+	$$($(1)_ORFS) do-5_1_grt
+
+$$($(1)_DIR)/stamps/grt.out.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	$$(call hash_stamp,$$<)
+
+grt-$(2): $$($(1)_RESULTS)/5_1_grt.odb
+	@cat $$($(1)_DIR)/5_1_grt_report.txt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/grt.out.sha
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_DIR)/stamps/route.out.sha: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call hash_stamp,$$<)
 
 route-$(2): $$($(1)_RESULTS)/5_route.odb
 
-# Final database, GDS and parasitics
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_DIR)/stamps/route.out.sha
-	$$($(1)_ORFS) do-finish
+# Final database, report, GDS and the files that sign-off reads
+$$($(1)_DIR)/stamps/final.sha: FORCE
+	$$(call hash_stamp,$$($(1)_CONFIG) $$(FINAL_SCRIPTS) $(filter %.gds,$(5)),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
 
-final-$(2): $$($(1)_RESULTS)/6_final.odb
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/route.out.sha $$($(1)_DIR)/stamps/final.sha
+	$$($(1)_ORFS) do-finish
+	$$($(1)_ORFS) do-gds
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.gds ;
+
+$$($(1)_DIR)/stamps/final.out.sha: $$($(1)_DIR)/final.gds FORCE
+	$$(call hash_stamp,$$< $$($(1)_DIR)/final.def)
+
+final-$(2): $$($(1)_DIR)/final.gds
+	@cat $$($(1)_DIR)/6_final_report.txt
+
+# Clock wire length by layer on the routed database
+$$($(1)_DIR)/clock_wires.txt: $$($(1)_DIR)/stamps/final.out.sha flow/scripts/clock_wires.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath flow/scripts/clock_wires.tcl) RUN_LOG_NAME_STEM=clock_wires
+
+clock-wires-$(2): $$($(1)_DIR)/clock_wires.txt
+	@cat $$<
 
 # Timing of a saved stage in one mode: make timing-$(2) STAGE=3_place MODE=func_aged
 timing-$(2):
 	$$($(1)_ORFS) FIE_MODE=$$(MODE) run RUN_SCRIPT=$$(abspath flow/scripts/timing_report.tcl) \
 	  RUN_LOG_NAME_STEM=timing_$$(STAGE)_$$(MODE) FIE_REPORT_STAGE=$$(STAGE)
 
-# Picture of the placed level
+# Pictures of the placed and the routed level
 $$($(1)_DIR)/placed.png: $$($(1)_DIR)/stamps/place.out.sha flow/scripts/picture.py
 	$$(PYTHON) flow/scripts/picture.py $$($(1)_DIR)/placed.def $$@ $$(TECH_LEF) \
 	  $$(wildcard $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	  $$(filter %.lef,$(5))
 
-picture-$(2): $$($(1)_DIR)/placed.png
+$$($(1)_DIR)/routed.png: $$($(1)_DIR)/stamps/final.out.sha flow/scripts/picture.py
+	$$(PYTHON) flow/scripts/picture.py $$($(1)_DIR)/final.def $$@ $$(TECH_LEF) \
+	  $$(wildcard $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $$(filter %.lef,$(5))
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) timing-$(2) picture-$(2) clean-$(2)
+picture-$(2): $$($(1)_DIR)/placed.png $$(if $$(wildcard $$($(1)_DIR)/final.def),$$($(1)_DIR)/routed.png)
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) clock-wires-$(2) timing-$(2) picture-$(2) clean-$(2)
 clean-$(2):
 	rm -rf $$($(1)_DIR)
 endef
@@ -159,18 +206,26 @@ PIPE_DESIGN ?= designs/fie_pipe.json
 PIPE_RTL ?= $(call rtl_files,$(PIPE_DESIGN))
 $(eval $(call level_rules,fie_pipe,pipe,$(PIPE_RTL),,))
 
-# The pipe's abstract for the top, from its placed database; one corner a session
+# The pipe's abstract for the top, from its routed database: LEF once, and
+# Liberty for each corner and age, each written in a session of its own
 PIPE_VIEWS := $(BUILD)/fie_pipe/views
-PIPE_VIEW_SOURCE ?= 3_place
-$(PIPE_VIEWS)/fie_pipe.lef: $(BUILD)/fie_pipe/stamps/place.out.sha flow/scripts/abstract.tcl
-	$(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=views_slow \
-	  FIE_VIEW_CORNER=slow FIE_VIEW_SOURCE=$(PIPE_VIEW_SOURCE)
-	$(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=views_fast \
-	  FIE_VIEW_CORNER=fast FIE_VIEW_SOURCE=$(PIPE_VIEW_SOURCE)
+VIEW_CORNERS := slow typical fast
+VIEW_AGES := fresh aged
+PIPE_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach age,$(VIEW_AGES),$(PIPE_VIEWS)/fie_pipe_$(corner)_$(age).lib))
 
-$(PIPE_VIEWS)/fie_pipe_slow.lib $(PIPE_VIEWS)/fie_pipe_fast.lib: $(PIPE_VIEWS)/fie_pipe.lef ;
+$(PIPE_VIEWS)/fie_pipe.lef: $(BUILD)/fie_pipe/stamps/final.out.sha flow/scripts/abstract.tcl
+	rm -f $(PIPE_VIEWS)/*.lib
+	$(foreach corner,$(VIEW_CORNERS),$(foreach age,$(VIEW_AGES),\
+	  $(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=views_$(corner)_$(age) \
+	    FIE_VIEW_CORNER=$(corner) FIE_VIEW_AGE=$(age) > /dev/null && \
+	  test -s $(PIPE_VIEWS)/fie_pipe_$(corner)_$(age).lib && echo "Views: fie_pipe_$(corner)_$(age).lib" &&)) true
 
-abstract-pipe: $(PIPE_VIEWS)/fie_pipe.lef
+# The top and sign-off read one view a corner: the aged one, which bounds the
+# fresh one because aging only slows the late side
+$(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib): $(PIPE_VIEWS)/fie_pipe_%.lib: $(PIPE_VIEWS)/fie_pipe.lef
+	cp $(PIPE_VIEWS)/fie_pipe_$*_aged.lib $@
+
+abstract-pipe: $(PIPE_VIEWS)/fie_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib)
 
 # Top
 TOP_DESIGN ?= design.json
@@ -188,3 +243,6 @@ signoff:
 clean: clean-pipe clean-top
 
 FORCE:
+
+# Own checks and CI
+include checks.mk

@@ -18,6 +18,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export FIE_SRAM = fakeram_256x64
+export FIE_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(FIE_SRAM).lib
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(FIE_SRAM).lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(FIE_SRAM).lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(FIE_SRAM).lib
@@ -28,9 +29,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 
 # Floorplan
 export FIE_UTILIZATION ?= 54
-# Taps, port buffers, the scan enable tree and placement repair added 18% to
-# the cell area of the first placed pipe, so the outline allows 20%.
-export FIE_GROWTH ?= 0.20
+# Taps, port buffers, the scan enable tree, placement repair, the clock tree
+# with its balance pads and the hold buffers took the cell area of the pipe
+# from 5,287 um2 after synthesis and scan to 6,655 um2 routed (26%), so the
+# outline allows 26%.
+export FIE_GROWTH ?= 0.26
 export FIE_SRAM_GAP ?= 2.16
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -60,5 +63,55 @@ export FIE_PLACE_REPAIR ?= 1
 export FIE_SLVT_PATTERN = *_SL
 export FIE_SLVT_MAX_PCT ?= 25
 
+# Clock tree
+# The flow builds the trunk and the leaf levels itself and hands only the
+# leaf nets to the tree builder, then balances the gated branches and reads
+# the constraints again before repair, so that the builder's own repair is
+# skipped and its report of the stage is left out.
+export PRE_CTS_TCL = $(FIE_FLOW)/scripts/clock_tree.tcl
+export POST_CTS_TCL = $(FIE_FLOW)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export FIE_SDC_FILE = $(SDC_FILE)
+export FIE_TRUNK_CLOCK = core_clk
+export FIE_CLOCK_GATE_PATTERN = ICG*
+export FIE_CLOCK_GATE_PIN = CLK
+export FIE_TAP_SINKS ?= 12
+export FIE_TRUNK_REPEAT_UM ?= 100
+export FIE_PORT_BUFFER = BUFx24_ASAP7_75t_L
+export FIE_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export FIE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export FIE_TAP_BUFFER = BUFx16f_ASAP7_75t_L
+export FIE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export FIE_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export FIE_LEAF_SINKS ?= 20
+export FIE_LEAF_SPAN ?= 24
+export FIE_CLOCK_GATE_SIZES = 2 ICGx2_ASAP7_75t_L 6 ICGx4_ASAP7_75t_L 100 ICGx5_ASAP7_75t_L
+export FIE_GATE_BUFFER = BUFx24_ASAP7_75t_L
+export FIE_DRIVER_LEAVES ?= 6
+export FIE_DRIVER_SPAN ?= 30
+export FIE_GATE_FANOUT ?= 3
+export FIE_BRANCH_FANOUT ?= 6
+export FIE_LEAF_DRIVER_SIZES = 1 BUFx4_ASAP7_75t_L 3 BUFx8_ASAP7_75t_L 5 BUFx10_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L
+export FIE_LEAF_BUFFER_SIZES = 4 BUFx4_ASAP7_75t_L 10 BUFx8_ASAP7_75t_L 20 BUFx12_ASAP7_75t_L
+export FIE_CTS_ARGS ?=
+export FIE_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export FIE_CLOCK_PAD_PS ?= 30
+export FIE_CLOCK_BALANCE_PS ?= 10
+export FIE_CLOCK_BALANCE_ROUNDS ?= 3
+
+# Repair after the tree
+export HOLD_SLACK_MARGIN ?= 12
+
 # Routing
+# Repair slew with a margin at global route alone, since a weak full-adder
+# output read 101 ps against the 90 ps limit once the wires were extracted,
+# and the margin at placement also moved the scan enable's loads
+export PRE_GLOBAL_ROUTE_TCL = $(FIE_FLOW)/scripts/grt_settings.tcl
+export FIE_GRT_SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
+export FIE_TRUNK_SHARE_PCT = 95
+export POST_GLOBAL_ROUTE_TCL = $(FIE_FLOW)/scripts/grt_report.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FIE_FLOW)/scripts/final_report.tcl

@@ -18,3 +18,6 @@ export IO_PLACER_V = M5
 
 # Signals stay below M7, which belongs to the top
 export MAX_ROUTING_LAYER = M6
+
+# Clock trunk from the pin to the gates
+export FIE_TRUNK_BLOCKS =

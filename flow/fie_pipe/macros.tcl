@@ -22,26 +22,18 @@ set master [[lindex $srams 0 1] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
-# Stack what fits on the outer (west) edge, mirrored so that the pins face east
-set stacked [expr {int(floor(($core_top - $core_bottom + $gap) / ($sram_height + $gap)))}]
+# Stack them on the outer (west) edge, mirrored so that the pins face east
 set index 0
 foreach entry $srams {
   lassign $entry name inst
-  if {$index < $stacked} {
-    set x $core_left
-    set y [expr {$core_bottom + $index * ($sram_height + $gap)}]
-    set orientation MY
-  } else {
-    # Turn the rest along the north edge, pins facing south into the logic
-    set column [expr {$index - $stacked}]
-    set x [expr {$core_left + $sram_width + $gap + $column * ($sram_height + $gap)}]
-    set y [expr {$core_top - $sram_width}]
-    set orientation R90
+  set y [expr {$core_bottom + $index * ($sram_height + $gap)}]
+  if {$y + $sram_height > $core_top + 0.001} {
+    error "SRAM $name does not fit on the west edge: the outline is too short"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "SRAM %s %s at %.3f %.3f .. %.3f %.3f" $name $orientation \
+  puts [format "SRAM %s MY at %.3f %.3f .. %.3f %.3f" $name \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   incr index

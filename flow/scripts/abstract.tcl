@@ -1,26 +1,38 @@
-# Partition views for one corner
+# Partition views for one corner and age
 set corner $::env(FIE_VIEW_CORNER)
+set age $::env(FIE_VIEW_AGE)
 set views $::env(FIE_BUILD)/views
 file mkdir $views
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+puts "Views: $::env(DESIGN_NAME) at $corner, $age, from 6_final"
+
+# Read this corner's libraries alone. With several corners loaded, the fast
+# view took the slow clock-to-output, which hides hold misses at the top.
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(FIE_SRAM_LIB)]]
+foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/$::env(FIE_VIEW_SOURCE).odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Drop the port drivers, which the model would count into every arc
-set source [open $::env(SDC_FILE)]
-set lines [split [read $source] "\n"]
-close $source
-set view_sdc $::env(OBJECTS_DIR)/view_$corner.sdc
-set copy [open $view_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
-close $copy
-read_sdc $view_sdc
+# Read the functional constraints of this age without port drivers, which a
+# timing model would count into every arc of the clock port
+set ::env(FIE_MODE) func_$age
+set ::env(FIE_PORT_DRIVERS) 0
+set ::clock_tree_built 1
+read_sdc $::env(FIE_SDC_FILE)
+set_propagated_clock [all_clocks]
 
-# Time the placed design and write the views
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
-puts "Views: $views/$::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef from $::env(FIE_VIEW_SOURCE)"
+# Free the scan enable, so that the views keep the shift arcs as well; the
+# top sets the mode at its own scan_en port
+unset_case_analysis [get_ports $::env(FIE_SCAN_ENABLE)]
+
+# Time the routed pipe on its extracted parasitics
+read_spef $::env(RESULTS_DIR)/6_final.spef
+write_timing_model -library_name $::env(DESIGN_NAME)_${corner}_$age $views/$::env(DESIGN_NAME)_${corner}_$age.lib
+puts "Views: $views/$::env(DESIGN_NAME)_${corner}_$age.lib"
+
+# Write the abstract once, from the first session
+if {$corner eq "slow" && $age eq "aged"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  puts "Views: $views/$::env(DESIGN_NAME).lef"
+}

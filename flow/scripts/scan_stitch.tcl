@@ -22,6 +22,33 @@ proc serpentine {items band} {
   return $ordered
 }
 
+# Order {x y inst} triples clock gate by clock gate: the gates by where
+# their flops lie, and the flops of each gate along bands. A shift path then
+# mostly joins two flops under one gate, whose clocks part only at the leaf
+# level, so that it needs fewer hold buffers after the tree.
+proc gate_order {items band} {
+  set groups {}
+  foreach item $items {
+    set net [[[lindex $item 2] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $item
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $name]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres $band] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 2]] $band]
+  }
+  return $ordered
+}
+
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -146,7 +173,7 @@ set next_chain 0
 foreach entry $order {
   lassign $entry source total
   set chain_count [dict get $counts $source]
-  set ordered [serpentine [dict get $domains $source] $band]
+  set ordered [gate_order [dict get $domains $source] $band]
   set start 0
   for {set part 0} {$part < $chain_count} {incr part} {
     set length [expr {($total - $start) / ($chain_count - $part)}]

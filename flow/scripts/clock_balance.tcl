@@ -1,0 +1,196 @@
+# Gated branch balance
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster $::env(FIE_CLOCK_PAD_BUFFER)]
+if {$pad_master eq "NULL"} {
+  error "clock balance: no cell $::env(FIE_CLOCK_PAD_BUFFER)"
+}
+
+proc is_buffer {inst} {
+  foreach pattern $::env(FIE_BUFFER_PATTERN) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_of {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follow a branch root's output through buffers to the register clock pins
+proc branch_sinks {root} {
+  set sinks {}
+  set pending [list [[pin_of $root 1] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [[pin_of $inst 1] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean late clock arrival of a branch's registers
+proc branch_arrival {root} {
+  set times {}
+  foreach name [branch_sinks $root] {
+    set time [get_property [get_pins $name] arrival_max_rise]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Put count buffers on an instance's input or output pin, beside the
+# instance, and return the nets between them
+proc pad_pin {inst output count name master} {
+  set iterm [pin_of $inst $output]
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create [ord::get_db_block] $master ${name}_$index]
+    set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
+    $pad_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pad_net
+    [pin_of $pad [expr {!$output}]] connect $pad_net
+    [pin_of $pad $output] connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    lappend nets [$pad_net getName]
+    set net $pad_net
+  }
+  return $nets
+}
+
+# Branch roots: the clock gates and the leaf buffers of ungated registers
+# that the trunk drives, and no gate of another clock
+set roots {}
+foreach inst [$block getInsts] {
+  set gate 0
+  foreach pattern $::env(FIE_CLOCK_GATE_PATTERN) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set gate 1
+    }
+  }
+  if {!$gate && ![string match clock_registers_* [$inst getName]]} {
+    continue
+  }
+  if {!$gate} {
+    lappend roots $inst
+    continue
+  }
+  set clock_net [[$inst findITerm $::env(FIE_CLOCK_GATE_PIN)] getNet]
+  if {$clock_net ne "NULL" && [string match clock_* [$clock_net getName]]} {
+    lappend roots $inst
+  }
+}
+
+# Hardened blocks count with the latency inside them
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[string match clock_block_* [$inst getName]] && ![string match clock_block_feed_* [$inst getName]]} {
+    set pin [pin_of $inst 1]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend feeds [list $inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+
+proc measure {roots feeds} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach root $roots {
+    set time [branch_arrival $root]
+    if {$time ne ""} {
+      lappend arrivals [list $root $time]
+    }
+  }
+  foreach feed $feeds {
+    lassign $feed inst pin
+    lappend arrivals [list $inst [expr {[get_property [get_pins $pin] arrival_max_rise] + $::env(FIE_BLOCK_LATENCY_PS)}] block]
+  }
+  return $arrivals
+}
+
+# Delay the early branches toward the latest one in a few rounds, since a
+# pad's delay depends on its load and place. The target stays that of the
+# first round, or branches that a pad took past it would raise it each round.
+set tolerance $::env(FIE_CLOCK_BALANCE_PS)
+set step $::env(FIE_CLOCK_PAD_PS)
+set arrivals [measure $roots $feeds]
+set target [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+
+# Name the latest branches, which set the target
+foreach entry [lrange [lsort -real -decreasing -index 1 $arrivals] 0 4] {
+  puts [format "Clock balance: %s at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
+
+# Where blocks come last, delay the whole tree below the root by a chain
+# of buffers first, rather than every branch by its own pads
+if {[llength $feeds] > 0} {
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {expr {[llength $entry] == 2 ? [lindex $entry 1] : 0}}]]
+  set count [expr {int(floor(($target - $latest) / $step))}]
+  if {$count > 0} {
+    set nets [pad_pin [$block findInst clock_trunk] 0 $count clock_delay $pad_master]
+    if {[info exists ::env(FIE_NET_LAYERS_TCL)] && $::env(FIE_NET_LAYERS_TCL) ne ""} {
+      source $::env(FIE_GRADE_DIR)/grade.tcl
+      source $::env(FIE_NET_LAYERS_TCL)
+      route_nets_on $nets [dict get $grade_trunk_layers $::env(DESIGN_NAME)]
+    }
+    detailed_placement
+    set arrivals [measure $roots $feeds]
+  }
+  puts [format "Clock balance: blocks at %.1f ps, gated branches at most %.1f ps, %d buffers ahead of the trunk" \
+    $target $latest $count]
+}
+
+for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set times [lmap entry $arrivals {lindex $entry 1}]
+  set padded 0
+  set pads 0
+  foreach entry $arrivals {
+    lassign $entry inst time kind
+    set count [expr {int(floor(($target - $time) / $step + 0.5))}]
+    if {$target - $time <= $tolerance || $count <= 0} {
+      continue
+    }
+    set name "[regsub -all {[][\\]} [$inst getName] {_}]_pad_$round"
+    if {$kind eq "block"} {
+      pad_pin $inst 0 $count $name $pad_master
+    } else {
+      pad_pin $inst 1 $count $name $pad_master
+    }
+    incr padded
+    incr pads $count
+  }
+  puts [format "Clock balance: round %d, branches %.1f to %.1f ps for %.1f, %d padded with %d buffers" \
+    $round [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $padded $pads]
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  set arrivals [measure $roots $feeds]
+}

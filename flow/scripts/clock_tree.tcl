@@ -1,0 +1,412 @@
+# Clock trunk and leaf level
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_port [$block findBTerm $::env(FIE_TRUNK_CLOCK)]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  error "clock tree: no net on the port $::env(FIE_TRUNK_CLOCK)"
+}
+set port_net [$clock_port getNet]
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock tree: no cell $name"
+  }
+  return $master
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "clock tree: cannot create net $name"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+# Put a buffer centred on a point and give it a net of its own to drive
+proc new_buffer {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "clock tree: cannot create cell $name"
+  }
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set net [new_clock_net ${name}_net]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return [list $input $net]
+}
+
+proc centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Halve {x y item} triples along the wider side until every group has at
+# most limit items within span on either side
+proc split_groups {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
+  set ordered [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set cut [expr {[llength $ordered] / 2}]
+  return [concat \
+    [split_groups [lrange $ordered 0 [expr {$cut - 1}]] $limit $span] \
+    [split_groups [lrange $ordered $cut end] $limit $span]]
+}
+
+# Cut triples into four groups of equal count, by halves in x and then y
+proc quarter {sinks} {
+  set ordered [lsort -real -index 0 $sinks]
+  set cut [expr {[llength $ordered] / 2}]
+  set groups {}
+  foreach half [list [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]] {
+    set half [lsort -real -index 1 $half]
+    set middle [expr {[llength $half] / 2}]
+    lappend groups [lrange $half 0 [expr {$middle - 1}]] [lrange $half $middle end]
+  }
+  return $groups
+}
+
+# Pick the smallest cell of a {limit cell ...} list that drives this many pins
+proc sized_master {sizes count} {
+  foreach {limit name} $sizes {
+    if {$count <= $limit} {
+      return [master_of $name]
+    }
+  }
+  return [master_of [lindex $sizes end]]
+}
+
+# Drive {x y input} triples in groups of at most limit within span um, from
+# a buffer at the centre of each group
+proc drive_groups {items name sizes span limit} {
+  set span [expr {$span * [[ord::get_db_block] getDefUnits]}]
+  set drivers {}
+  set index 0
+  foreach group [split_groups $items $limit $span] {
+    lassign [centroid $group] x y
+    lassign [new_buffer [sized_master $sizes [llength $group]] ${name}_$index $x $y] input net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lappend drivers [list $x $y $input]
+    incr index
+  }
+  return $drivers
+}
+
+# Collect the first gating level: clock gates, hardened blocks and macros
+set gates {}
+set blocks {}
+set macros {}
+set registers {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[matches_any [$master getName] $::env(FIE_CLOCK_GATE_PATTERN)]} {
+    lappend gates $iterm
+  } elseif {[$master isBlock] && [$master getName] in $::env(FIE_TRUNK_BLOCKS)} {
+    lappend blocks $iterm
+  } elseif {[$master isBlock]} {
+    lappend macros $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+
+# Leaf levels: under every gate one leaf buffer for each group of at most
+# FIE_LEAF_SINKS registers within FIE_LEAF_SPAN, and drivers above them, each
+# cell sized by its load. Gates whose registers lie close get the same depth,
+# so that few branches need padding when they are balanced.
+set leaf_nets {}
+set leaf_drivers 0
+set leaf_buffers 0
+set span [expr {$::env(FIE_LEAF_SPAN) * $dbu}]
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set output NULL
+  foreach pin [$gate getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output $pin
+    }
+  }
+  set gated_net [$output getNet]
+  set loads {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [concat [pin_xy $load] [list $load]]
+    }
+  }
+  set name [regsub -all {[][\\]} [$gate getName] {_}]
+
+  # Place a leaf buffer at the centre of each group of registers
+  set leaves {}
+  set index 0
+  foreach group [split_groups $loads $::env(FIE_LEAF_SINKS) $span] {
+    lassign [centroid $group] x y
+    lassign [new_buffer [sized_master $::env(FIE_LEAF_BUFFER_SIZES) [llength $group]] ${name}_leaf_$index $x $y] input net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    lappend leaf_nets [$net getName]
+    lappend leaves [list $x $y $input]
+    incr index
+  }
+  incr leaf_buffers [llength $leaves]
+
+  # Move the gate to the centre of its leaf buffers, drive these from
+  # drivers at the centres of their groups, and group the drivers again
+  # under branch buffers, over twice the span at each level, until the gate
+  # has few to drive. The gate's enable
+  # then has a longer way, which its setup check affords better than the
+  # clock a long gated net.
+  $gate swapMaster [sized_master $::env(FIE_CLOCK_GATE_SIZES) [llength $leaves]]
+  lassign [centroid $leaves] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  set drivers [drive_groups $leaves ${name}_driver $::env(FIE_LEAF_DRIVER_SIZES) $::env(FIE_DRIVER_SPAN) $::env(FIE_DRIVER_LEAVES)]
+  incr leaf_drivers [llength $drivers]
+  set level 0
+  while {[llength $drivers] > $::env(FIE_GATE_FANOUT)} {
+    set branch_span [expr {$::env(FIE_DRIVER_SPAN) * (2 << $level)}]
+    set branches [drive_groups $drivers ${name}_branch_$level [list 1000 $::env(FIE_GATE_BUFFER)] $branch_span $::env(FIE_BRANCH_FANOUT)]
+    if {[llength $branches] >= [llength $drivers]} {
+      error "clock tree: the drivers of [$gate getName] lie too far apart to group within $branch_span um"
+    }
+    set drivers $branches
+    incr leaf_drivers [llength $drivers]
+    incr level
+  }
+
+  # Give a gate with several to drive a strong buffer beside it, since its
+  # own output stage cannot drive their spread within the clock slew limit
+  set driven_net $gated_net
+  if {[llength $drivers] > 1} {
+    lassign [new_buffer [master_of $::env(FIE_GATE_BUFFER)] ${name}_buffer $x $y] input driven_net
+    $input connect $gated_net
+  }
+  foreach driver $drivers {
+    [lindex $driver 2] connect $driven_net
+  }
+  $gated_net setSigType CLOCK
+}
+
+# Give every macro clock pin a buffer of its own beside it, so that the
+# macro sits at the leaf level like a register and the trunk net above it
+# reaches buffers and gates only
+set sinks {}
+set index 0
+foreach iterm $macros {
+  lassign [pin_xy $iterm] x y
+  $iterm disconnect
+  lassign [new_buffer [master_of $::env(FIE_MACRO_CLOCK_BUFFER)] clock_macro_$index $x $y] input net
+  $iterm connect $net
+  lappend leaf_nets [$net getName]
+  lappend sinks [list $x $y $input]
+  puts "Clock tree: [[$iterm getInst] getName] behind clock_macro_$index"
+  incr index
+}
+# Put the registers that no gate clocks behind leaf buffers of their own,
+# which the balance treats like gates
+set loads {}
+foreach iterm $registers {
+  lappend loads [concat [pin_xy $iterm] [list $iterm]]
+  $iterm disconnect
+}
+if {[llength $loads] > 0} {
+  set index 0
+  foreach group [split_groups $loads $::env(FIE_LEAF_SINKS) [expr {$::env(FIE_LEAF_SPAN) * $dbu}]] {
+    lassign [centroid $group] x y
+    lassign [new_buffer [sized_master $::env(FIE_LEAF_BUFFER_SIZES) [llength $group]] clock_registers_$index $x $y] input net
+    foreach load $group {
+      [lindex $load 2] connect $net
+    }
+    lappend leaf_nets [$net getName]
+    lappend sinks [list $x $y $input]
+    incr index
+  }
+  puts "Clock tree: [llength $registers] ungated registers behind $index leaf buffers"
+}
+foreach iterm $gates {
+  lappend sinks [concat [pin_xy $iterm] [list $iterm]]
+  $iterm disconnect
+}
+if {[llength $sinks] == 0} {
+  error "clock tree: $::env(FIE_TRUNK_CLOCK) reaches no clock gate, block or macro"
+}
+
+# Trunk: quarter the sinks to the same depth in every branch, with a tap
+# buffer at the centre of each last group and a node buffer at the centre
+# of each node's four children
+proc trunk_node {sinks depth name} {
+  if {$depth == 0} {
+    lassign [centroid $sinks] x y
+    lassign [new_buffer [master_of $::env(FIE_TAP_BUFFER)] $name $x $y] input net
+    foreach sink $sinks {
+      [lindex $sink 2] connect $net
+    }
+    return [list $x $y $input]
+  }
+  set children {}
+  set index 0
+  foreach group [quarter $sinks] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    lappend children [trunk_node $group [expr {$depth - 1}] ${name}_$index]
+    incr index
+  }
+  lassign [centroid $children] x y
+  set master [master_of [expr {$name eq "clock_trunk" ? $::env(FIE_ROOT_BUFFER) : $::env(FIE_TRUNK_BUFFER)}]]
+  lassign [new_buffer $master $name $x $y] input net
+  foreach child $children {
+    [lindex $child 2] connect $net
+  }
+  return [list $x $y $input]
+}
+set depth 0
+while {[llength $sinks] > $::env(FIE_TAP_SINKS) * (1 << (2 * $depth))} {
+  incr depth
+}
+set root [trunk_node $sinks $depth clock_trunk]
+
+# With hardened blocks, drive the tree from a root buffer at the centre of
+# the core, and each block's clock pin from a buffer beside it on the same
+# net, so that every block sees the same way from the pin
+if {[llength $blocks] > 0} {
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_root $centre_x $centre_y] input net
+  [lindex $root 2] connect $net
+  # Feed the blocks in pairs, from a buffer halfway to each pair, so that
+  # the root does not drive the whole way to every block alone
+  set pins [lmap iterm $blocks {concat [pin_xy $iterm] [list $iterm]}]
+  set index 0
+  foreach pair [split_groups $pins 2 [expr {1000000 * $dbu}]] {
+    lassign [centroid $pair] x y
+    lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_block_feed_$index \
+      [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]] feed_input feed_net
+    $feed_input connect $net
+    foreach sink $pair {
+      lassign $sink x y iterm
+      set name "clock_block_[regsub -all {[][\\]} [[$iterm getInst] getName] {_}]"
+      lassign [new_buffer [master_of $::env(FIE_BLOCK_BUFFER)] $name $x $y] block_input block_net
+      $iterm disconnect
+      $iterm connect $block_net
+      $block_input connect $feed_net
+    }
+    incr index
+  }
+  set root [list $centre_x $centre_y $input]
+  puts [format "Clock tree: root at %.1f %.1f um, %d blocks fed from it" \
+    [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] [llength $blocks]]
+}
+
+# Drive the way from the pin to the root from a buffer at the pin, so that
+# the slew at the root does not depend on what drives the pin
+set pin_box [$clock_port getBBox]
+lassign [new_buffer [master_of $::env(FIE_PORT_BUFFER)] clock_port [$pin_box xCenter] [$pin_box yCenter]] input net
+$input connect $port_net
+
+# Repeat a long way to the root halfway
+lassign $root root_x root_y root_input
+set way [expr {(abs($root_x - [$pin_box xCenter]) + abs($root_y - [$pin_box yCenter])) / $dbu}]
+if {$way > $::env(FIE_TRUNK_REPEAT_UM)} {
+  lassign [new_buffer [master_of $::env(FIE_PORT_BUFFER)] clock_port_repeat \
+    [expr {($root_x + [$pin_box xCenter]) / 2}] [expr {($root_y + [$pin_box yCenter]) / 2}]] repeat_input repeat_net
+  $repeat_input connect $net
+  set net $repeat_net
+}
+$root_input connect $net
+$port_net setSigType CLOCK
+puts [format "Clock tree: %d gates, %d blocks and %d macros, %d levels in the main tree" \
+  [llength $gates] [llength $blocks] [llength $macros] $depth]
+puts "Clock tree: $leaf_drivers leaf drivers and $leaf_buffers leaf buffers"
+
+# Route the trunk on the grade's layers. The router gives these layers to
+# the clock nets that reach no register or macro clock pin, which are the
+# trunk above the taps and the nets from the gates to the leaf buffers.
+source $::env(FIE_GRADE_DIR)/grade.tcl
+set trunk_layers [dict get $grade_trunk_layers $::env(DESIGN_NAME)]
+set_routing_layers -clock [join $trunk_layers -]
+puts "Clock tree: clock nets above the leaf level on [join $trunk_layers -]"
+
+# Hold the tap nets to the same layers where the tool layer can set layers
+# net by net. A clock gate counts as a register, so the tap nets that reach
+# the gates fall outside the clock layer range and took 11 % of the trunk
+# onto M2-M4.
+set trunk_nets [list [$port_net getName]]
+foreach net [$block getNets] {
+  if {[matches_any [$net getName] {clock_trunk* clock_port* clock_root* clock_block*}]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+if {[info exists ::env(FIE_NET_LAYERS_TCL)] && $::env(FIE_NET_LAYERS_TCL) ne ""} {
+  source $::env(FIE_NET_LAYERS_TCL)
+  route_nets_on $trunk_nets $trunk_layers
+}
+
+# Hand the leaf nets to the tree builder, which sizes their drivers, and
+# give every other clock a tree of its own from its port
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {$name eq $::env(FIE_TRUNK_CLOCK)} {
+      continue
+    }
+    set net [[$block findBTerm $name] getNet]
+    lappend leaf_nets [$net getName]
+
+    # List the gated nets of this clock too, since the builder builds a tree
+    # behind a gate only on a listed net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [matches_any [[[$iterm getInst] getMaster] getName] $::env(FIE_CLOCK_GATE_PATTERN)]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend leaf_nets [[$output getNet] getName]
+          }
+        }
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(FIE_CTS_ARGS) [list -clk_nets $leaf_nets]]
