@@ -112,6 +112,21 @@ set_output_delay {*}$core_outside -max $core_rest $core_scan_out
 if {$fie_mode eq "flow"} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
+  # scan_en is static while the fabric clock runs at speed, and the shift modes time it into the
+  # fabric domain at 10 ns. The one-cycle crossing bound of core_clk into fabric_clk would otherwise
+  # count the tree's latency against a test pin.
+  set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+}
+
+# Scan inputs of the pipes outside shift
+# A pipe's timing view keeps its scan arcs so that the shift modes can time the chains, but a view
+# cannot hold the case analysis on scan_en inside the pipe. With scan_en at 0 every scan flop takes
+# its functional input, so nothing at a pipe's scan input reaches a register.
+if {!$fie_shift} {
+  set pipe_scan_inputs [get_pins -quiet {u_pipe*/scan_in*}]
+  if {[llength $pipe_scan_inputs] > 0} {
+    set_false_path -to $pipe_scan_inputs
+  }
 }
 
 # Core reset

@@ -304,8 +304,8 @@ Sizes and margins
 -----------------
 
 Figures marked as estimates rest on the estimated cell counts or on the
-typical-only SRAM view. Values shown as ``TBD (first synthesis)`` are filled
-in from the first synthesis run.
+typical-only SRAM view. The first synthesis column comes from the synthesis
+of the pipe at commit b4673d7 (runs 3 and 4 in ``runs/``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -447,12 +447,20 @@ wide and a 12 um channel. With pipe area ``A``, height ``h`` and width ``w``,
 quantity (um, um2)     derivation                       estimate            first synthesis
 =====================  ===============================  ==================  =======================
 SRAM area              3 x 16.72 x 42                   2,107               2,107
-standard cell area     from synthesis                   4,600               TBD (first synthesis)
-pipe area ``A``        (cells + SRAMs) / 0.54           12,420              TBD (first synthesis)
-pipe height ``h``      formula above                    108                 TBD (first synthesis)
-pipe width ``w``       ``1.5h - 46``                    115                 TBD (first synthesis)
-die                    ``(2w + 110) x (2h + 12)``       340 x 228           TBD (first synthesis)
+standard cell area     from synthesis                   4,600               4,718
+pipe area ``A``        (cells + SRAMs) / 0.54           12,420              12,638
+pipe height ``h``      formula above                    108                 108.4
+pipe width ``w``       ``1.5h - 46``                    115                 116.6
+die                    ``(2w + 110) x (2h + 12)``       340 x 228           343 x 229
 =====================  ===============================  ==================  =======================
+
+The formula gives the area, but the SRAMs set the pipe's height. Their pins
+are all on one long edge, and an SRAM turned on its side puts all of them in
+one row on a horizontal layer, where the router found no access to 139 of
+them. The three SRAMs therefore stand upright, stacked on the pipe's outer
+edge, which needs a core 130.3 um tall. The routed pipe is 126.68 x 132.57 um
+at 54.1% utilization, and the die 420.39 x 280.26 um (1.5:1) with a channel
+of 10.85 um between the two pipes of each column.
 
 The central column is set by the SRAMs and the pipe height, not by the top
 logic. Four rows of SRAMs are 168 um tall, which leaves 60 um of the 228 um
@@ -465,16 +473,16 @@ Scan chains
 ~~~~~~~~~~~
 
 A level's chain count is its flop count over 1,500, rounded up, fixed at the
-first synthesis before the pins. *Starling-FIE interface* currently gives 5
-chains a pipe and 5 at the top (4 on ``core_clk``, 1 on ``fabric_clk``), which
-hold up to 7,500 flops at each level.
+first synthesis before the pins. *Starling-FIE interface* gives 5 chains a
+pipe and 5 at the top (4 on ``core_clk``, 1 on ``fabric_clk``). Synchronizer
+flops keep their asynchronous clear and stay out of the chains.
 
 =====================  =======================  =======================
 level                  flops                    chains
 =====================  =======================  =======================
-pipe                   TBD (first synthesis)    TBD (first synthesis)
-top, ``core_clk``      TBD (first synthesis)    TBD (first synthesis)
-top, ``fabric_clk``    TBD (first synthesis)    TBD (first synthesis)
+pipe                   7,217                    5
+top, ``core_clk``      4,766                    4
+top, ``fabric_clk``    213                      1
 =====================  =======================  =======================
 
 A chain of 1,500 flops takes 15 us to load at 100 MHz.
