@@ -60,6 +60,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - see record
+   * - 5
+     - fie_pipe
+     - e7d49d4
+     - routed
+     - +13.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,671
+   * - 6
+     - starling_fie
+     - e7d49d4
+     - routed
+     - -138.2
+     - see record
+     - -0.1
+     - 0
+     - 5
+     - 4,747
 
 Records
 -------
@@ -68,3 +88,6 @@ Records
   choice of ``LANES``.
 - ``002_first_placement.rst``: first placement of both levels on the designed
   floorplan.
+- ``003_pipe_clock_tree.rst``: the pipe's clock tree, hold and clock slew.
+- ``004_pipe_routed.rst``: the SRAM arrangement and the routed pipe.
+- ``005_top_routed.rst``: the first routed top.
