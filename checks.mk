@@ -15,7 +15,7 @@ KIT_LEFS := $(TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_22012
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := sim/fakeram_256x64.v
 
-.PHONY: ci signoff-ci equiv-pipe early-pipe early-top floorplan-pipe floorplan-top floorplan-pipe-routed \
+.PHONY: ci signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
   floorplan-top-routed scan-pipe scan-top xcheck \
   test-grade test-floorplan test-scan test-xcheck netlist-pipe netlist-top
 
@@ -44,6 +44,29 @@ early-pipe: $(PIPE_PLACED)
 
 early-top: $(BUILD)/starling_fie/synth.v
 	signoff run signoff/starling_fie.toml --early $< -j $(CHECK_THREADS) --out $(CHECKS_DIR)/early_top
+
+# The top before the pipe is routed: pipe views from its placed database,
+# with wires estimated from the placement, and the top synthesized on them
+CI_PIPE_VIEWS := $(CHECKS_DIR)/pipe_views
+CI_TOP_DIR := $(CHECKS_DIR)/starling_fie
+
+$(CI_PIPE_VIEWS)/fie_pipe.lef: $(PIPE_PLACED) flow/scripts/abstract.tcl
+	@mkdir -p $(CI_PIPE_VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=placed_views_$(corner) \
+	    FIE_VIEW_CORNER=$(corner) FIE_VIEW_AGE=aged FIE_VIEW_STAGE=3_place FIE_VIEW_DIR=$(abspath $(CI_PIPE_VIEWS)) > /dev/null && \
+	  cp $(CI_PIPE_VIEWS)/fie_pipe_$(corner)_aged.lib $(CI_PIPE_VIEWS)/fie_pipe_$(corner).lib && \
+	  echo "Placed views: fie_pipe_$(corner).lib" &&) test -s $@
+
+$(CI_TOP_DIR)/synth.v: $(CI_PIPE_VIEWS)/fie_pipe.lef $(BUILD)/grade/aged.sdc
+	$(call synthesize,starling_fie,$(TOP_RTL),constraints/starling_fie.sdc,$(CI_TOP_DIR)/synth,fie_pipe,$(CI_PIPE_VIEWS)/fie_pipe_slow.lib $(CI_PIPE_VIEWS)/fie_pipe_fast.lib)
+	cp $(CI_TOP_DIR)/synth/starling_fie.v $@
+
+synth-top-placed-pipe: $(CI_TOP_DIR)/synth.v
+
+early-top-placed-pipe: $(CI_TOP_DIR)/synth.v
+	signoff run signoff/starling_fie.toml --early $< -D pipe_views=$(CI_PIPE_VIEWS) -j $(CHECK_THREADS) \
+	  --out $(CHECKS_DIR)/early_top_placed_pipe
 
 # Floorplan and scan targets of the placed and routed levels
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --level $(1) --stage $(2) --def $(3) \
@@ -105,8 +128,9 @@ test-xcheck:
 # failed without running. Each entry is STEP or STEP:PREREQUISITE. The grade
 # runs on its own first, because the synthesis stamps list the grade files
 # as the Makefile is read, and would change on the next call otherwise.
-CI_STEPS ?= signoff-ci grade place-pipe:grade equiv-pipe:place-pipe early-pipe:place-pipe synth-top:place-pipe \
-  early-top:synth-top floorplan-pipe:place-pipe scan-pipe:place-pipe xcheck \
+CI_STEPS ?= signoff-ci grade place-pipe:grade equiv-pipe:place-pipe early-pipe:place-pipe \
+  synth-top-placed-pipe:place-pipe early-top-placed-pipe:synth-top-placed-pipe floorplan-pipe:place-pipe \
+  scan-pipe:place-pipe xcheck \
   test-grade test-floorplan:place-pipe test-scan:place-pipe test-xcheck
 CI_OVERRIDES := TOOL_THREADS=$(CHECK_THREADS) NUM_CORES=$(CHECK_THREADS) CHECK_THREADS=$(CHECK_THREADS)
 

@@ -1,9 +1,10 @@
 # Partition views for one corner and age
 set corner $::env(FIE_VIEW_CORNER)
 set age $::env(FIE_VIEW_AGE)
-set views $::env(FIE_BUILD)/views
+set stage [expr {[info exists ::env(FIE_VIEW_STAGE)] ? $::env(FIE_VIEW_STAGE) : "6_final"}]
+set views [expr {[info exists ::env(FIE_VIEW_DIR)] ? $::env(FIE_VIEW_DIR) : "$::env(FIE_BUILD)/views"}]
 file mkdir $views
-puts "Views: $::env(DESIGN_NAME) at $corner, $age, from 6_final"
+puts "Views: $::env(DESIGN_NAME) at $corner, $age, from $stage"
 
 # Read this corner's libraries alone. With several corners loaded, the fast
 # view took the slow clock-to-output, which hides hold misses at the top.
@@ -12,7 +13,7 @@ set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILE
 foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Read the functional constraints of this age without port drivers, which a
 # timing model would count into every arc of the clock port
@@ -26,8 +27,14 @@ set_propagated_clock [all_clocks]
 # top sets the mode at its own scan_en port
 unset_case_analysis [get_ports $::env(FIE_SCAN_ENABLE)]
 
-# Time the routed pipe on its extracted parasitics
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Time the routed pipe on its extracted parasitics; an earlier stage gives
+# estimates from the placement, for checks that start before routing
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(DESIGN_NAME)_${corner}_$age $views/$::env(DESIGN_NAME)_${corner}_$age.lib
 puts "Views: $views/$::env(DESIGN_NAME)_${corner}_$age.lib"
 
