@@ -27,7 +27,8 @@ the plan and the test or run that covers it.
        ``LANES * (12 - LANE_DEPTH)`` slots. A slot retires 12 cycles after the
        read of its last point.
      - RTL assertions in ``fie_sweep`` and ``fie_slots`` on each pair.
-       Testbench run "dense", with all particles of a bin in one cell.
+       Testbench run "bins", with all particles of a bin in one cell and a bin
+       larger than a pass.
    * - R2
      - The 64-bit particle record is full with the charge and three
        coordinates, so it has no room for an arrival index. Slots retire out
@@ -67,9 +68,10 @@ the plan and the test or run that covers it.
        copy. The core pulls the committed copy with a four-phase handshake
        after its reset and after each commit. A pull cut by a reset
        leaves the last complete copy in use, and the bus never waits.
-     - Testbench runs "reset_core" and "reset_fabric", which reset each
+     - Testbench runs "core_reset" and "fabric_reset", which reset each
        domain alone at each phase of a commit and make an access in the first
-       cycle after the reset ends. Testbench run "ahb".
+       cycle after the reset ends. Testbench runs "ahb", "test_mode" and
+       "commit_poll".
    * - R6
      - ``core_rst_n`` falls just before an edge at which ``grid_valid`` and
        ``grid_ready`` are high. ``grid_ready`` comes from a flop with a
@@ -80,7 +82,7 @@ the plan and the test or run that covers it.
      - Ready outputs are gated by the asynchronously asserted reset, one gate
        that is counted in the port budget. Clock-gate enables are forced on
        during reset.
-     - Testbench runs "reset_core" and "reset_fabric" in mid-traffic on each
+     - Testbench runs "core_reset" and "fabric_reset" in mid-traffic on each
        link. Four-state simulation in which no control output is unknown
        after reset.
    * - R7
@@ -101,7 +103,8 @@ the plan and the test or run that covers it.
        8.24 cycles a particle or worse.
      - serious
      - The ring slot is the count of planes received across bricks, modulo 8.
-     - Testbench run "workload", whose figure must meet 8.0 at two lanes.
+     - Testbench run "workload", whose figure must meet 8.0 (run 1 of ``runs/``
+       chose one lane, which keeps the same goal).
    * - R9
      - The outline cannot hold the pipe. Sixteen slots with 24 stored weights
        each are 9,360 flops, 3,412 um\ :sup:`2` as scan flops, against
@@ -114,7 +117,7 @@ the plan and the test or run that covers it.
        come from the first synthesis. The die estimate is 340 x 228 um. The
        first floorplan settles the SRAM arrangement.
      - Synthesis report with cell and flop counts per unit, the placed
-       utilization report and the chain report.
+       utilization report and the chain report (``runs/``, records 1 to 4).
    * - R10
      - In the central column the backs of SRAMs faced the pins of the pipes,
        and an SRAM blocks M1 to M4.
