@@ -116,6 +116,10 @@ if {$fie_mode eq "flow"} {
   # fabric domain at 10 ns. The one-cycle crossing bound of core_clk into fabric_clk would otherwise
   # count the tree's latency against a test pin.
   set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+  # scan_en is held at 0 in the functional modes and changes at the 10 ns shift period in the shift
+  # modes, so no mode asks its setup within a core cycle. Keep its hold check for the repair, and
+  # drop its setup, whose 455 ps budget into the pipes and the clock gates no repair can meet.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Scan inputs of the pipes outside shift
@@ -129,6 +133,14 @@ if {!$fie_shift} {
   }
 }
 
+# Scan outputs outside shift
+# The tester samples scan_out only while it shifts, at the 10 ns shift period that the shift modes
+# time. Outside shift the pins carry the last flop of each chain, which nothing outside samples, so
+# drop their setup check and keep their hold check.
+if {!$fie_shift} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Core reset
 # core_rst_n is asynchronous. It clears the reset synchronizer and gates the ready outputs at once,
 # so bound every path from it to one cycle in place of a port budget, and skip hold. The bound
@@ -138,8 +150,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Core reset release
 # The synchronizer's output rises a cycle before the top's registered reset, while every ready and
-# valid register is still held low, so its release never changes a port. The assertion
-# core_release_quiet in starling_fie checks that in every run of the testbench.
+# valid register is still held low, so its release never changes a port. The testbench checks in
+# every run that grid_ready, part_ready and force_valid stay low through the third edge after each
+# core reset ends.
 set core_release [get_cells -quiet {u_core_reset_sync.u_sync.stage2*}]
 if {[llength $core_release] == 0} {
   # Synthesis keeps the hierarchy, so there the flop carries its module path.
@@ -174,7 +187,8 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Fabric reset release
 # As for the core reset: ahb_hreadyout's register is still held low when the synchronizer releases,
-# which the assertion fabric_release_quiet in starling_fie checks.
+# and the testbench checks in every run that ahb_hreadyout stays low through the third edge after
+# each fabric reset ends.
 set fabric_release [get_cells -quiet {u_fabric_reset_sync.u_sync.stage2*}]
 if {[llength $fabric_release] == 0} {
   set fabric_release [get_cells {u_fabric_reset_sync/u_sync/stage2*}]

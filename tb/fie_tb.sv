@@ -815,9 +815,9 @@ module fie_tb;
       if (edge_count > 0)
         @(negedge core_clk);
       #(core_period_ns * 0.15);
-      if (grid_ready !== 1'b0 || part_ready !== 1'b0)
-        fail($sformatf("grid_ready %b part_ready %b before rising edge %0d after the core reset ended", grid_ready, part_ready,
-                       edge_count + 1));
+      if (grid_ready !== 1'b0 || part_ready !== 1'b0 || force_valid !== 1'b0)
+        fail($sformatf("grid_ready %b part_ready %b force_valid %b before rising edge %0d after the core reset ended", grid_ready,
+                       part_ready, force_valid, edge_count + 1));
     end
   endtask
 

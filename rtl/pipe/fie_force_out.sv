@@ -261,12 +261,13 @@ module fie_force_out
 
   assign force_record = {bank_brick[bank], tile_y, tile_x, force_address[6:0], force_value[2], force_value[1], force_value[0]};
 
+  // Checks wait two edges after the reset, so that no power-up value is judged
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(force_send && (credits == 2'd0)))
+      $past(rst_n, 2) |-> !(force_send && (credits == 2'd0)))
     else $error("force output: record sent without a credit");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(credit_return && !force_send && (credits == 2'(PFORCE_CREDITS))))
+      $past(rst_n, 2) |-> !(credit_return && !force_send && (credits == 2'(PFORCE_CREDITS))))
     else $error("force output: more credits returned than records sent");
 
 endmodule

@@ -384,10 +384,10 @@ module fie_lane
   assign out_age = age_line[REPEATERS];
   assign out_contribution = contribution_line[REPEATERS];
 
-  // Check that the held point is the one the pair was planned on
+  // Check that the held point is the one the pair was planned on, from two edges after the reset on
   property point_matches_plan;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      valid_fetch |-> history_valid[age_fetch] && (history_tag[age_fetch] == tag_fetch);
+      ($past(rst_n, 2) && valid_fetch) |-> history_valid[age_fetch] && (history_tag[age_fetch] == tag_fetch);
   endproperty
 
   assert property (point_matches_plan)

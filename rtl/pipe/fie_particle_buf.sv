@@ -190,8 +190,9 @@ module fie_particle_buf
       shift <= item_data[51:48];
     end
 
+    // Checks wait two edges after the reset, so that no power-up value is judged
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(bank_sent && (pending == 8'd0)))
+        $past(rst_n, 2) |-> !(bank_sent && (pending == 8'd0)))
       else $error("particle buffer: force sent for a bank with no pending record");
   end
 

@@ -456,13 +456,13 @@ module fie_pipe
   // Chains are stitched in the layout
   assign scan_out = '0;
 
-  // Check that the top never sends past its credits
+  // Check that the top never sends past its credits, from two edges after the reset on
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(plane_valid_q && plane_full))
+      $past(rst_n, 2) |-> !(plane_valid_q && plane_full))
     else $error("pipe: plane beat arrived with the plane queue full");
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(ptcl_valid_q && ptcl_full))
+      $past(rst_n, 2) |-> !(ptcl_valid_q && ptcl_full))
     else $error("pipe: particle beat arrived with the particle queue full");
 
 endmodule

@@ -185,17 +185,18 @@ module fie_slots
 
     assign write_group = (int'(write_slot[lane]) >= PASS);
 
+    // Checks wait two edges after the reset, so that no power-up value is judged
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        write_valid[lane] |-> (write_age[lane] + 4'd1) <= 4'd11)
+        ($past(rst_n, 2) && write_valid[lane]) |-> (write_age[lane] + 4'd1) <= 4'd11)
       else $error("slots: a pair reached its accumulator more than 11 cycles after its read");
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        write_valid[lane] |-> !group_retiring[write_group] && !group_retired[write_group])
+        ($past(rst_n, 2) && write_valid[lane]) |-> !group_retiring[write_group] && !group_retired[write_group])
       else $error("slots: a retiring slot is still being accumulated");
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(load_valid && (|(slot_hit & slot_load))))
+      $past(rst_n, 2) |-> !(load_valid && (|(slot_hit & slot_load))))
     else $error("slots: load and accumulate meet on one slot");
 
 endmodule

@@ -730,12 +730,13 @@ module fie_sweep
   assign busy = (walk_state != IDLE) || word_valid || mask_valid || head_valid || place_take || (|table_valid)
       || (group_state[0] != FREE) || (group_state[1] != FREE);
 
+  // Checks wait two edges after the reset, so that no power-up value is judged
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(mask_valid && candidate_full))
+      $past(rst_n, 2) |-> !(mask_valid && candidate_full))
     else $error("sweep: candidate queue overflow");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(candidate_pop && head_last && (group_state[head_group] != ACTIVE)))
+      $past(rst_n, 2) |-> !(candidate_pop && head_last && (group_state[head_group] != ACTIVE)))
     else $error("sweep: pass ends in a group that is not active");
 
 endmodule

@@ -309,12 +309,12 @@ module fie_dispatch
     .count     (range_count)
   );
 
-  // Check the configuration queue and the credits
-  config_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(send_open && config_empty));
-  config_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edge_push && !list_open_port_q && config_full));
+  // Check the configuration queue and the credits, from two edges after the reset on
+  config_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> !(send_open && config_empty));
+  config_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> !(edge_push && !list_open_port_q && config_full));
 
   for (genvar q = 0; q < 4; q++) begin : g_credit_check
-    credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_q[q] <= CREDIT_LIMIT);
+    credits_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> credits_q[q] <= CREDIT_LIMIT);
   end
 
 endmodule

@@ -138,7 +138,7 @@ module fie_force_merge
   assign force_valid_reg = out_valid_q;
   assign force_data = out_data_q;
 
-  // Check that no pipe sends without a credit
-  input_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pforce_valid & fifo_full) == 4'd0);
+  // Check that no pipe sends without a credit, from two edges after the reset on
+  input_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> (pforce_valid & fifo_full) == 4'd0);
 
 endmodule

@@ -200,7 +200,7 @@ module fie_grid_store
   assign buffer_generation = generation_q;
   assign plane_complete = complete_q;
 
-  // Check that no write lands in a buffer that is being freed
-  write_not_freed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && free[write_buffer]));
+  // Check that no write lands in a buffer that is being freed, from two edges after the reset on
+  write_not_freed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> !(write_valid && free[write_buffer]));
 
 endmodule

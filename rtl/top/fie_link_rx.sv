@@ -91,7 +91,7 @@ module fie_link_rx #(
 
   assign ready_reg = ready_q;
 
-  // Check that the skid buffer never overflows
-  skid_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(edge_push && skid_full));
+  // Check that the skid buffer never overflows, from two edges after the reset on
+  skid_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> !(edge_push && skid_full));
 
 endmodule

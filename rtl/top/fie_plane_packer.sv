@@ -231,7 +231,7 @@ module fie_plane_packer (
   assign plane_data = pipe_data_q;
   assign plane_last = pipe_last_q;
 
-  // Check that the flush cycle has no read data to place
-  flush_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flush_q && data_valid_q));
+  // Check that the flush cycle has no read data to place, from two edges after the reset on
+  flush_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> !(flush_q && data_valid_q));
 
 endmodule

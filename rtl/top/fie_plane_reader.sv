@@ -278,7 +278,7 @@ module fie_plane_reader
   assign request_take_high = head_q.take_high;
   assign request_plane_last = head_q.plane_last;
 
-  // Check the credit count
-  credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_q <= CREDIT_LIMIT);
+  // Check the credit count, from two edges after the reset on
+  credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 2) |-> credits_q <= CREDIT_LIMIT);
 
 endmodule

@@ -148,10 +148,6 @@ module starling_fie
   assign force_valid = force_valid_reg && core_rst_sync_n;
   assign ahb_hreadyout = hreadyout_reg && fabric_rst_sync_n;
 
-  // Check that a reset release never reaches a port: the constraints take the release path as false
-  core_release_quiet : assert property (@(posedge core_clk) $rose(core_rst_sync_n) |-> !(grid_ready_reg || part_ready_reg || force_valid_reg));
-  fabric_release_quiet : assert property (@(posedge fabric_clk) $rose(fabric_rst_sync_n) |-> !hreadyout_reg);
-
   // Grid receiver, store and crossbar
   fie_grid_rx u_grid_rx (
     .clk               (core_clk),
