@@ -65,7 +65,7 @@ grade: $(BUILD)/grade/aged.sdc
 rtl_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 # One level's stages: $(1) level, $(2) short name, $(3) RTL files, $(4) black boxes,
-# $(5) views of hardened blocks that synthesis and layout read
+# $(5) views of hardened blocks that synthesis and layout read, $(6) the stamp of those views
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/results/asap7/$(1)/base
@@ -76,7 +76,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
 $(1)_CONFIG := flow/common.mk flow/$(1)/config.mk
 
 # Synthesis
-$$($(1)_DIR)/stamps/synth.sha: $(5) FORCE
+$$($(1)_DIR)/stamps/synth.sha: $(6) FORCE
 	$$(call hash_stamp,$(3) $$($(1)_SDC) $$(SYNTH_SCRIPT) tools/tools.mk $$(wildcard $(BUILD)/grade/*.sdc $(BUILD)/grade/*.tcl) $(5),$$(SYNTH_VERSION) $(FLOW_MODE) $(4))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/stamps/synth.sha $(BUILD)/grade/aged.sdc
@@ -91,7 +91,7 @@ $$($(1)_DIR)/stamps/synth.out.sha: $$($(1)_DIR)/synth.v FORCE
 synth-$(2): $$($(1)_DIR)/synth.v
 
 # Floorplan: outline, macros, pins, scan swap, taps and power grid
-$$($(1)_DIR)/stamps/floorplan.sha: FORCE
+$$($(1)_DIR)/stamps/floorplan.sha: $(6) FORCE
 	$$(call hash_stamp,$$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl $(5),$$(PNR_VERSION) $(FLOW_MODE) $$(LAYOUT_OVERRIDES))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/synth.out.sha $$($(1)_DIR)/stamps/floorplan.sha
@@ -152,16 +152,20 @@ $$($(1)_DIR)/stamps/route.out.sha: $$($(1)_RESULTS)/5_route.odb FORCE
 
 route-$(2): $$($(1)_RESULTS)/5_route.odb
 
-# Final database, report, GDS and the files that sign-off reads
-$$($(1)_DIR)/stamps/final.sha: FORCE
+# Final database, report, GDS and the files that sign-off reads, from the
+# routed database or, where the level has one, from its timing ECO
+$(1)_FINAL_INPUT ?= $$($(1)_DIR)/stamps/route.out.sha
+$(1)_FINAL_RESULTS ?= $$($(1)_RESULTS)
+
+$$($(1)_DIR)/stamps/final.sha: $(6) FORCE
 	$$(call hash_stamp,$$($(1)_CONFIG) $$(FINAL_SCRIPTS) $(filter %.gds,$(5)),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
 
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/route.out.sha $$($(1)_DIR)/stamps/final.sha
-	$$($(1)_ORFS) do-finish
-	$$($(1)_ORFS) do-gds
-	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
-	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final.v
-	cp $$($(1)_RESULTS)/6_final.gds $$@
+$$($(1)_DIR)/final.gds: $$($(1)_FINAL_INPUT) $$($(1)_DIR)/stamps/final.sha
+	$$($(1)_ORFS) $$($(1)_FINAL_FLAGS) do-finish
+	$$($(1)_ORFS) $$($(1)_FINAL_FLAGS) do-gds
+	cp $$($(1)_FINAL_RESULTS)/6_final.def $$($(1)_DIR)/final.def
+	cp $$($(1)_FINAL_RESULTS)/6_final.v $$($(1)_DIR)/final.v
+	cp $$($(1)_FINAL_RESULTS)/6_final.gds $$@
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.gds ;
 
@@ -173,7 +177,7 @@ final-$(2): $$($(1)_DIR)/final.gds
 
 # Clock wire length by layer on the routed database
 $$($(1)_DIR)/clock_wires.txt: $$($(1)_DIR)/stamps/final.out.sha flow/scripts/clock_wires.tcl
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath flow/scripts/clock_wires.tcl) RUN_LOG_NAME_STEM=clock_wires
+	$$($(1)_ORFS) $$($(1)_FINAL_FLAGS) run RUN_SCRIPT=$$(abspath flow/scripts/clock_wires.tcl) RUN_LOG_NAME_STEM=clock_wires
 
 clock-wires-$(2): $$($(1)_DIR)/clock_wires.txt
 	@cat $$<
@@ -227,10 +231,45 @@ $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib): $(PIPE_V
 
 abstract-pipe: $(PIPE_VIEWS)/fie_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib)
 
-# Top
+# The pipe as the top reads it: views, GDS and the clock latency of its final report
+PIPE_RELEASE := $(PIPE_VIEWS)/fie_pipe_slow.lib $(PIPE_VIEWS)/fie_pipe_fast.lib $(PIPE_VIEWS)/fie_pipe.lef \
+  $(BUILD)/fie_pipe/final.gds $(BUILD)/fie_pipe/6_final_report.txt
+
+# Stamp the pipe's release by content. The top follows a new release, but
+# builds the pipe itself only where a file of it is missing, because a script
+# that both levels share would otherwise rebuild a signed-off pipe when it
+# changes for the top. Run make abstract-pipe to release a new pipe.
+$(BUILD)/starling_fie/stamps/pipe_release.sha: FORCE
+	@$(if $(filter-out $(wildcard $(PIPE_RELEASE)),$(PIPE_RELEASE)),$(MAKE) --no-print-directory abstract-pipe)
+	$(call hash_stamp,$(PIPE_RELEASE))
+
+# Top, finished from its timing ECO
 TOP_DESIGN ?= design.json
 TOP_RTL ?= $(call rtl_files,$(TOP_DESIGN))
-$(eval $(call level_rules,starling_fie,top,$(TOP_RTL),fie_pipe,$(PIPE_VIEWS)/fie_pipe_slow.lib $(PIPE_VIEWS)/fie_pipe_fast.lib $(PIPE_VIEWS)/fie_pipe.lef))
+TOP_ECO_RESULTS := $(BUILD)/starling_fie/results/asap7/starling_fie/eco
+starling_fie_FINAL_INPUT := $(BUILD)/starling_fie/stamps/eco.out.sha
+starling_fie_FINAL_RESULTS := $(TOP_ECO_RESULTS)
+starling_fie_FINAL_FLAGS := FLOW_VARIANT=eco
+$(eval $(call level_rules,starling_fie,top,$(TOP_RTL),fie_pipe,$(PIPE_RELEASE),$(BUILD)/starling_fie/stamps/pipe_release.sha))
+
+# Timing ECO on the routed top: repair on extracted wires, legalize the
+# changed cells alone and route their nets again, as a flow variant of its
+# own that the final stage then finishes
+$(BUILD)/starling_fie/stamps/eco.sha: FORCE
+	$(call hash_stamp,$(starling_fie_CONFIG) flow/scripts/eco.tcl,$(PNR_VERSION) $(LAYOUT_OVERRIDES))
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(BUILD)/starling_fie/stamps/route.out.sha $(BUILD)/starling_fie/stamps/eco.sha
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(starling_fie_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_routed.odb
+	cp $(starling_fie_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_routed.sdc
+	$(starling_fie_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	@grep "^ECO:" $(BUILD)/starling_fie/logs/asap7/starling_fie/eco/5_4_eco.log
+
+$(BUILD)/starling_fie/stamps/eco.out.sha: $(TOP_ECO_RESULTS)/5_route.odb FORCE
+	$(call hash_stamp,$<)
+
+eco-top: $(TOP_ECO_RESULTS)/5_route.odb
+.PHONY: eco-top
 
 synth: synth-pipe synth-top
 place: place-pipe place-top

@@ -133,14 +133,6 @@ if {!$fie_shift} {
   }
 }
 
-# Scan outputs outside shift
-# The tester samples scan_out only while it shifts, at the 10 ns shift period that the shift modes
-# time. Outside shift the pins carry the last flop of each chain, which nothing outside samples, so
-# drop their setup check and keep their hold check.
-if {!$fie_shift} {
-  set_false_path -setup -to [get_ports {scan_out[*]}]
-}
-
 # Core reset
 # core_rst_n is asynchronous. It clears the reset synchronizer and gates the ready outputs at once,
 # so bound every path from it to one cycle in place of a port budget, and skip hold. The bound

@@ -78,6 +78,7 @@ export FIE_CLOCK_GATE_PATTERN = ICG*
 export FIE_CLOCK_GATE_PIN = CLK
 export FIE_TAP_SINKS ?= 12
 export FIE_TRUNK_REPEAT_UM ?= 100
+export FIE_TRUNK_NODE_REPEAT_UM ?= 0
 export FIE_PORT_BUFFER = BUFx24_ASAP7_75t_L
 export FIE_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export FIE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
@@ -97,11 +98,16 @@ export FIE_LEAF_BUFFER_SIZES = 4 BUFx4_ASAP7_75t_L 10 BUFx8_ASAP7_75t_L 20 BUFx1
 export FIE_CTS_ARGS ?=
 export FIE_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export FIE_CLOCK_PAD_PS ?= 30
+export FIE_CLOCK_PAD_SIDE ?= output
 export FIE_CLOCK_BALANCE_PS ?= 10
 export FIE_CLOCK_BALANCE_ROUNDS ?= 3
 
 # Repair after the tree
 export HOLD_SLACK_MARGIN ?= 12
+
+# Timing ECO on the routed database, which repairs on extracted wires
+export FIE_ECO_SETUP_MARGIN ?= 5
+export FIE_ECO_HOLD_MARGIN ?= 5
 
 # Routing
 # Repair slew with a margin at global route alone, since a weak full-adder

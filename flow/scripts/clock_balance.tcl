@@ -64,6 +64,9 @@ proc branch_arrival {root} {
 # instance, and return the nets between them
 proc pad_pin {inst output count name master} {
   set iterm [pin_of $inst $output]
+  if {!$output && [$inst findITerm $::env(FIE_CLOCK_GATE_PIN)] ne "NULL"} {
+    set iterm [$inst findITerm $::env(FIE_CLOCK_GATE_PIN)]
+  }
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
   set nets {}
@@ -167,6 +170,7 @@ if {[llength $feeds] > 0} {
     $target $latest $count]
 }
 
+set trunk_pad_nets {}
 for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
   set times [lmap entry $arrivals {lindex $entry 1}]
   set padded 0
@@ -178,8 +182,8 @@ for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
       continue
     }
     set name "[regsub -all {[][\\]} [$inst getName] {_}]_pad_$round"
-    if {$kind eq "block"} {
-      pad_pin $inst 0 $count $name $pad_master
+    if {$kind eq "block" || $::env(FIE_CLOCK_PAD_SIDE) eq "input"} {
+      lappend trunk_pad_nets {*}[pad_pin $inst 0 $count $name $pad_master]
     } else {
       pad_pin $inst 1 $count $name $pad_master
     }
@@ -193,4 +197,129 @@ for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
   }
   detailed_placement
   set arrivals [measure $roots $feeds]
+}
+
+# Hold the nets between the pads above gates and blocks to the trunk layers,
+# since the trunk runs through them to the first gating level
+if {[llength $trunk_pad_nets] > 0 && [info exists ::env(FIE_NET_LAYERS_TCL)] && $::env(FIE_NET_LAYERS_TCL) ne ""} {
+  source $::env(FIE_GRADE_DIR)/grade.tcl
+  source $::env(FIE_NET_LAYERS_TCL)
+  route_nets_on $trunk_pad_nets [dict get $grade_trunk_layers $::env(DESIGN_NAME)]
+}
+
+# Port registers near the mean
+# Port budgets count from the mean clock arrival of the registers, and
+# sign-off holds the registers on port paths within a window around it, so
+# delay the leaf drivers whose port registers come early up to the mean.
+# Drivers of registers that only capture from inputs aim a little later,
+# inside the window, since the derates take from the input budget what the
+# clock gains in latency.
+# Which registers face ports is found through the timing graph, since a
+# port register can lie several gates from its pin.
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+if {[info exists ::env(FIE_PORT_SKEW_PORTS)] && $::env(FIE_PORT_SKEW_PORTS) ne ""} {
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $::env(FIE_TRUNK_CLOCK)] -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$time ne "" && $inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend times $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  # Collect the registers that a port reaches or that reach a port
+  set inputs {}
+  set outputs {}
+  foreach pattern $::env(FIE_PORT_SKEW_PORTS) {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+  }
+  set capturing [get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  set launching [get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  set launch_names [lmap cell $launching {get_full_name $cell}]
+  set cells [concat $capturing $launching]
+
+  # Group them by the driver of their clock pin
+  set drivers {}
+  set launch_drivers {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+
+    # Skip clock gates, whose enables also face ports but whose clock
+    # comes early by design
+    set gate 0
+    foreach pattern $::env(FIE_CLOCK_GATE_PATTERN) {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set clock_pin [clock_pin_of $inst]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    dict lappend drivers [$driver getName] $clock_pin
+    if {[get_full_name $cell] in $launch_names} {
+      dict set launch_drivers [$driver getName] 1
+    }
+  }
+
+  # Pad each driver whose port registers come early, once
+  set padded 0
+  set pads 0
+  set early 0.0
+  set late 0.0
+  set driver_times {}
+  dict for {name clock_pins} $drivers {
+    set driver [$block findInst $name]
+    set time [expr {[tcl::mathop::+ {*}[lmap clock_pin $clock_pins {pin_arrival $clock_pin}]] / [llength $clock_pins]}]
+    set early [expr {max($early, $mean - $time)}]
+    set late [expr {max($late, $time - $mean)}]
+    lappend driver_times [list $name $time]
+    set target $mean
+    if {![dict exists $launch_drivers $name]} {
+      set target [expr {$mean + $::env(FIE_PORT_CAPTURE_LATE_PS)}]
+    }
+    set count [expr {int(floor(($target - $time) / $step + 0.5))}]
+    if {$target - $time <= $tolerance || $count <= 0} {
+      continue
+    }
+    pad_pin $driver 0 $count "[regsub -all {[][\\]} $name {_}]_port_pad" $pad_master
+    incr padded
+    incr pads $count
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $driver_times] 0 2] {
+    puts [format "Clock balance: port registers behind %s at %.1f ps" {*}$entry]
+  }
+  puts [format "Clock balance: port registers behind %d drivers, %.1f ps before to %.1f ps after the mean of %.1f ps, %d padded with %d buffers" \
+    [dict size $drivers] $early $late $mean $padded $pads]
+  if {$padded > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }

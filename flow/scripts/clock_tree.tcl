@@ -111,6 +111,32 @@ proc sized_master {sizes count} {
   return [master_of [lindex $sizes end]]
 }
 
+# Repeat the way from a buffer at x y to every one of its {x y input}
+# children halfway where one lies farther than FIE_TRUNK_NODE_REPEAT_UM,
+# since a buffer that drives its children over a long net alone breaks the
+# clock slew limit at the farthest one. Every child gets a repeater, so that
+# the branches keep the same depth.
+proc repeat_far {x y children name} {
+  set repeat [expr {$::env(FIE_TRUNK_NODE_REPEAT_UM) * [[ord::get_db_block] getDefUnits]}]
+  set farthest [tcl::mathfunc::max {*}[lmap child $children {
+    expr {abs([lindex $child 0] - $x) + abs([lindex $child 1] - $y)}}]]
+  if {$repeat <= 0 || $farthest <= $repeat} {
+    return $children
+  }
+  set repeated {}
+  set index 0
+  foreach child $children {
+    lassign $child child_x child_y child_input
+    set half_x [expr {($child_x + $x) / 2}]
+    set half_y [expr {($child_y + $y) / 2}]
+    lassign [new_buffer [master_of $::env(FIE_TRUNK_BUFFER)] ${name}_repeat_$index $half_x $half_y] input net
+    $child_input connect $net
+    lappend repeated [list $half_x $half_y $input]
+    incr index
+  }
+  return $repeated
+}
+
 # Drive {x y input} triples in groups of at most limit within span um, from
 # a buffer at the centre of each group
 proc drive_groups {items name sizes span limit} {
@@ -119,6 +145,7 @@ proc drive_groups {items name sizes span limit} {
   set index 0
   foreach group [split_groups $items $limit $span] {
     lassign [centroid $group] x y
+    set group [repeat_far $x $y $group ${name}_$index]
     lassign [new_buffer [sized_master $sizes [llength $group]] ${name}_$index $x $y] input net
     foreach item $group {
       [lindex $item 2] connect $net
@@ -219,6 +246,7 @@ foreach iterm $gates {
   # Give a gate with several to drive a strong buffer beside it, since its
   # own output stage cannot drive their spread within the clock slew limit
   set driven_net $gated_net
+  set drivers [repeat_far $x $y $drivers ${name}_buffer]
   if {[llength $drivers] > 1} {
     lassign [new_buffer [master_of $::env(FIE_GATE_BUFFER)] ${name}_buffer $x $y] input driven_net
     $input connect $gated_net
@@ -295,6 +323,8 @@ proc trunk_node {sinks depth name} {
     incr index
   }
   lassign [centroid $children] x y
+
+  set children [repeat_far $x $y $children $name]
   set master [master_of [expr {$name eq "clock_trunk" ? $::env(FIE_ROOT_BUFFER) : $::env(FIE_TRUNK_BUFFER)}]]
   lassign [new_buffer $master $name $x $y] input net
   foreach child $children {
@@ -323,16 +353,21 @@ if {[llength $blocks] > 0} {
   set index 0
   foreach pair [split_groups $pins 2 [expr {1000000 * $dbu}]] {
     lassign [centroid $pair] x y
-    lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_block_feed_$index \
-      [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]] feed_input feed_net
+    set feed_x [expr {($x + $centre_x) / 2}]
+    set feed_y [expr {($y + $centre_y) / 2}]
+    lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_block_feed_$index $feed_x $feed_y] feed_input feed_net
     $feed_input connect $net
+    set block_inputs {}
     foreach sink $pair {
       lassign $sink x y iterm
       set name "clock_block_[regsub -all {[][\\]} [[$iterm getInst] getName] {_}]"
       lassign [new_buffer [master_of $::env(FIE_BLOCK_BUFFER)] $name $x $y] block_input block_net
       $iterm disconnect
       $iterm connect $block_net
-      $block_input connect $feed_net
+      lappend block_inputs [list $x $y $block_input]
+    }
+    foreach block_input [repeat_far $feed_x $feed_y $block_inputs clock_block_feed_$index] {
+      [lindex $block_input 2] connect $feed_net
     }
     incr index
   }

@@ -29,6 +29,11 @@ export FIE_PORT_REGIONS = grid_* north part_* west force_* east
 export FIE_PORT_DEPTH ?= 20
 export FIE_PORT_LEVELS ?= 2
 
+# Clock the registers on the links' port paths near the mean arrival, and
+# those that only capture from inputs 15 ps after it
+export FIE_PORT_SKEW_PORTS = grid_* part_* force_*
+export FIE_PORT_CAPTURE_LATE_PS = 15
+
 # Pins: horizontal layers on the west and east edges, vertical ones north and south
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
@@ -42,6 +47,16 @@ export MAX_ROUTING_LAYER = M7
 export FIE_TRUNK_BLOCKS = $(FIE_PIPE)
 export FIE_TAP_SINKS = 6
 export FIE_BLOCK_LATENCY_PS = $(shell awk '$$1 == "clock_arrival_mean_ps" {print $$2}' $(FIE_ROOT)/build/fie_pipe/6_final_report.txt 2>/dev/null)
+
+# Repeat the way from a clock buffer to every sink more than 60 um away. At
+# 80 um, and with the pipes' feeds unrepeated, six clock pins read 50 to 74 ps
+# at global route.
+export FIE_TRUNK_NODE_REPEAT_UM = 60
+
+# Pad a short branch above its clock gate, not below it. Padded below, a gate
+# over few registers was clocked 300 ps before the registers that compute its
+# enable, and its enable check failed.
+export FIE_CLOCK_PAD_SIDE = input
 
 # Final report: give M8 and M9 the extraction rules' resistance, which the
 # platform leaves out and without which the drop analysis stops

@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Reach M6 from M9 with via stacks alone, so that M7 stays free for signals
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 
-# Pipes: their M6 power pins from the M9 straps above, through M7 and M8 by vias only
-define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $::env(FIE_PIPE) -grid_over_boundary
+# Pipes: their M6 power pins from the M9 straps above, through M7 and M8 by vias only.
+# Stop the column's straps at the rows' halo around a pipe. Ended 0.19 um short of a pipe's
+# edge, an M6 strap left no room for the wires into the pipe's M6 pins (five spacing markers).
+define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $::env(FIE_PIPE) -grid_over_boundary \
+  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
 add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their M4 rails from the M5 straps above

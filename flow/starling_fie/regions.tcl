@@ -34,6 +34,38 @@ dict set boxes north [list $column_left [expr {$core_top - $depth}] $column_righ
 dict set boxes west [list $core_left $channel_bottom [expr {$core_left + $depth}] $channel_top]
 dict set boxes east [list [expr {$core_right - $depth}] $channel_bottom $core_right $channel_top]
 
+# Cut the rows that cross x between bottom and top in two, at the first site
+# edge past x on the side away from the region, so that a region can end at x
+proc split_rows {block x bottom top region_side} {
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $bottom || [$row_box yMax] > $top || [$row_box xMin] >= $x || [$row_box xMax] <= $x} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {double($x - $origin_x) / $pitch}]
+    set left_count [expr {int($region_side eq "left" ? ceil($sites) : floor($sites))}]
+    if {$left_count <= 0 || $left_count >= $count} {
+      continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_a $site $origin_x $origin_y $orient HORIZONTAL $left_count $pitch
+    odb::dbRow_create $block ${name}_b $site [expr {$origin_x + $left_count * $pitch}] $origin_y $orient \
+      HORIZONTAL [expr {$count - $left_count}] $pitch
+  }
+}
+
+# Cut the channel rows at the inner side of the west and east boxes. They
+# run from the edge into the column, and a region widened to them let the
+# placer put port registers 150 um from their pins.
+split_rows $block [lindex [dict get $boxes west] 2] $channel_bottom $channel_top left
+split_rows $block [lindex [dict get $boxes east] 0] $channel_bottom $channel_top right
+
 # Widen a box to the whole row pieces that it touches, since the placer
 # counts only rows that lie wholly inside a region
 proc whole_rows {block box} {
@@ -79,6 +111,37 @@ proc port_registers {bterm scan_prefix} {
   return $found
 }
 
+# Take a box out of the soft blockages that overlap it, keeping the rest of
+# each blockage as up to four pieces around the box
+proc clear_soft_blockages {block box} {
+  lassign $box left bottom right top
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set area [$blockage getBBox]
+    set x0 [$area xMin]
+    set y0 [$area yMin]
+    set x1 [$area xMax]
+    set y1 [$area yMax]
+    if {$x1 <= $left || $x0 >= $right || $y1 <= $bottom || $y0 >= $top} {
+      continue
+    }
+    odb::dbBlockage_destroy $blockage
+    set pieces [list \
+      [list $x0 $y0 [expr {max($x0, $left)}] $y1] \
+      [list [expr {min($x1, $right)}] $y0 $x1 $y1] \
+      [list [expr {max($x0, $left)}] $y0 [expr {min($x1, $right)}] [expr {max($y0, $bottom)}]] \
+      [list [expr {max($x0, $left)}] [expr {min($y1, $top)}] [expr {min($x1, $right)}] $y1]]
+    foreach piece $pieces {
+      lassign $piece piece_left piece_bottom piece_right piece_top
+      if {$piece_right > $piece_left && $piece_top > $piece_bottom} {
+        [odb::dbBlockage_create $block {*}$piece] setSoft
+      }
+    }
+  }
+}
+
 # Group each interface's registers into an inclusive region at its edge
 foreach {pattern edge} $::env(FIE_PORT_REGIONS) {
   set members {}
@@ -91,6 +154,11 @@ foreach {pattern edge} $::env(FIE_PORT_REGIONS) {
   set name "ports_$edge"
   set box [whole_rows $block [dict get $boxes $edge]]
   dict set boxes $edge $box
+
+  # Free the region from the soft blockages that the macro placement puts
+  # into the channels between the pipes. Left there, they let the placer
+  # use only the far end of the region, 100 um and more from the pins.
+  clear_soft_blockages $block $box
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box

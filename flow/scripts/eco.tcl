@@ -1,0 +1,93 @@
+# Timing ECO on the routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_routed.odb 5_0_routed.sdc
+set block [ord::get_db_block]
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FIE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and read them into each corner on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_0_routed.spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_0_routed.spef
+}
+proc slack_line {label} {
+  set hold_fast ""
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq "fast"} {
+      set hold_fast [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    }
+  }
+  puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (fast %.1f ps)" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $hold_fast]
+}
+slack_line "routed"
+
+# Note every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup, then hold, on the extracted wires
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+slack_line "repaired, changed nets estimated"
+
+# Legalize the new and resized cells only: hold every other cell in place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Unroute the nets of every cell that is new, resized or moved, so that the
+# router draws them again from the new guides
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# Route, fill and connect the supplies again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database for the final report, which extracts it again
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
