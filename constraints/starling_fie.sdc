@@ -129,7 +129,7 @@ if {$fie_mode eq "flow"} {
 if {!$fie_shift} {
   set pipe_scan_inputs [get_pins -quiet {u_pipe*/scan_in*}]
   if {[llength $pipe_scan_inputs] > 0} {
-    set_false_path -to $pipe_scan_inputs
+    set_false_path -through $pipe_scan_inputs
   }
 }
 
