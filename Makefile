@@ -275,9 +275,6 @@ synth: synth-pipe synth-top
 place: place-pipe place-top
 
 # Sign-off
-signoff:
-	@echo "signoff: the sign-off run is not wired into this Makefile yet"
-	@exit 1
 
 clean: clean-pipe clean-top
 
@@ -285,3 +282,4 @@ FORCE:
 
 # Own checks and CI
 include checks.mk
+include flat.mk

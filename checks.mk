@@ -15,7 +15,7 @@ KIT_LEFS := $(TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_22012
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := sim/fakeram_256x64.v
 
-.PHONY: ci signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
+.PHONY: ci signoff signoff-pipe signoff-top flat-timing-signed signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
   floorplan-top-routed scan-pipe scan-top xcheck \
   test-grade test-floorplan test-scan test-xcheck netlist-pipe netlist-top
 
@@ -136,20 +136,46 @@ CI_OVERRIDES := TOOL_THREADS=$(CHECK_THREADS) NUM_CORES=$(CHECK_THREADS) CHECK_T
 
 ci:
 	@mkdir -p $(CHECKS_DIR)
-	@passed=0; failed=0; failures=""; summary=""; start_all=$$(date +%s); \
-	for entry in $(CI_STEPS); do \
+	@$(call run_steps,ci,$(CI_STEPS),$(CI_OVERRIDES))
+
+# Sign-off: every level from its sources to GDS, the sign-off command on the
+# pipe and then the top, and the project's own scripts on the results
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS)
+SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
+  signoff-pipe:final-pipe signoff-top:final-top scan-pipe:final-pipe scan-top:final-top xcheck \
+  flat-timing-signed:signoff-top check-targets:signoff-top
+
+signoff-pipe:
+	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS)
+
+signoff-top:
+	signoff run signoff/starling_fie.toml -j $(SIGNOFF_THREADS)
+
+flat-timing-signed:
+	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FROM=signoff
+
+signoff:
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_OVERRIDES))
+
+# Run make steps in order: each entry is STEP or STEP:PREREQUISITE, and a step
+# whose prerequisite failed counts as failed without running
+define run_steps
+	passed=0; failed=0; failures=""; summary=""; start_all=$$(date +%s); \
+	for entry in $(2); do \
 	  step=$${entry%%:*}; needs=$${entry#$$step}; needs=$${needs#:}; \
 	  if [ -n "$$needs" ] && echo " $$failures " | grep -q " $$needs "; then \
-	    echo "ci: $$step not run, because $$needs failed"; \
+	    echo "$(1): $$step not run, because $$needs failed"; \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; summary="$$summary\n  $$step: not run"; \
 	    continue; \
 	  fi; \
-	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $(CI_OVERRIDES) $$step; then result=passed; passed=$$((passed + 1)); \
+	  echo "$(1): $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(3) $$step; then result=passed; passed=$$((passed + 1)); \
 	  else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "ci: $$step $$result in $$seconds s"; summary="$$summary\n  $$step: $$result, $$seconds s"; \
+	  echo "$(1): $$step $$result in $$seconds s"; summary="$$summary\n  $$step: $$result, $$seconds s"; \
 	done; \
-	printf "ci: steps after %s s:$$summary\n" $$(( $$(date +%s) - start_all )); \
+	printf "$(1): steps after %s s:$$summary\n" $$(( $$(date +%s) - start_all )); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef

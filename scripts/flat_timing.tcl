@@ -1,0 +1,143 @@
+# Flat timing of one mode and corner
+
+set mode $::env(FIE_FLAT_MODE)
+set corner $::env(FIE_FLAT_CORNER)
+set top $::env(FIE_FLAT_TOP)
+set partition $::env(FIE_FLAT_PARTITION)
+set instances $::env(FIE_FLAT_INSTANCES)
+set out $::env(FIE_FLAT_OUT)
+puts "Flat timing: $top in $mode at $corner"
+
+# Check every input before reading any
+set inputs [concat $::env(FIE_FLAT_LEF) $::env(FIE_FLAT_LIBERTY) $::env(FIE_FLAT_SDC) \
+  $::env(FIE_FLAT_TOP_NETLIST) $::env(FIE_FLAT_PARTITION_NETLIST) \
+  $::env(FIE_FLAT_TOP_SPEF) $::env(FIE_FLAT_PARTITION_SPEF)]
+foreach input $inputs {
+  if {![file isfile $input] || [file size $input] == 0} {
+    error "flat timing: $input is missing or empty"
+  }
+}
+
+# Read the cell outlines, which OpenROAD needs to link and the router does not
+foreach lef $::env(FIE_FLAT_LEF) {
+  read_lef $lef
+}
+
+# Read one corner's libraries alone. With several corners loaded, a
+# generated or divided clock mixes their latencies.
+foreach library $::env(FIE_FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+# Link the top over the partition's netlist, which serves every copy. The
+# hierarchy is kept for the partition's parasitics, and each copy after the
+# first becomes a module of its own (fie_pipe_u_pipe1).
+read_verilog $::env(FIE_FLAT_PARTITION_NETLIST)
+read_verilog $::env(FIE_FLAT_TOP_NETLIST)
+link_design -hier $top
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ni [list $partition ${partition}_$instance]} {
+    error "flat timing: $top has no instance $instance of $partition"
+  }
+}
+
+# Read the top's parasitics, then the partition's under each copy
+proc read_parasitics {instances} {
+  read_spef $::env(FIE_FLAT_TOP_SPEF)
+  foreach instance $instances {
+    read_spef -path $instance $::env(FIE_FLAT_PARTITION_SPEF)
+  }
+}
+read_parasitics $instances
+
+# Read the top's constraints in this mode, with the built tree
+set ::FIE_MODE $mode
+set ::env(FIE_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(FIE_FLAT_SDC)
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+# Read the parasitics again. Once the constraints have asked for a clock
+# arrival, the timer keeps each net's reduced model, and the port loads set
+# after that would be timed on the old one.
+read_parasitics $instances
+
+# Count loaded drivers without parasitics, which a SPEF of another layout
+# leaves. Unused outputs and cells without inputs (ties) carry no timing.
+with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [lrange [split $annotation_text \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] == 0} {
+    set driver [get_ports -quiet $name]
+    if {[llength $driver] == 0} {
+      lappend unannotated $name
+      continue
+    }
+  } elseif {[llength [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]] == 0} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] == 0} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend unannotated $name
+      break
+    }
+  }
+}
+
+# Count register clock pins that no clock reaches
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+# Measure slack
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+
+# Write the worst paths and the gaps beside the figures
+set paths $::env(FIE_FLAT_PATHS)
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end -digits 1 > $paths
+report_checks -path_delay min -group_path_count 50 -sort_by_slack -format end -digits 1 >> $paths
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+set gaps [open $paths a]
+foreach name [lrange $unannotated 0 99] {
+  puts $gaps "no parasitics: $name"
+}
+foreach name [lrange $unclocked 0 99] {
+  puts $gaps "no clock: $name"
+}
+close $gaps
+
+set result [open $out.new w]
+puts $result [format "mode %s\ncorner %s\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f\nhold_tns_ps %.1f" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $result "unannotated_drivers [llength $unannotated]"
+puts $result "register_clock_pins [llength $registers]"
+puts $result "unclocked_register_pins [llength $unclocked]"
+close $result
+file rename -force $out.new $out
+puts [format "Flat timing: %s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d unannotated, %d unclocked" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated] [llength $unclocked]]
