@@ -80,6 +80,16 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 0
      - 5
      - 4,747
+   * - 7h
+     - starling_fie
+     - 67334a8
+     - routed, ECO
+     - +5.1
+     - 0
+     - -11.1
+     - 91
+     - 0
+     - 5,090
 
 Records
 -------
@@ -91,3 +101,7 @@ Records
 - ``003_pipe_clock_tree.rst``: the pipe's clock tree, hold and clock slew.
 - ``004_pipe_routed.rst``: the SRAM arrangement and the routed pipe.
 - ``005_top_routed.rst``: the first routed top.
+- ``006_top_closure.rst``: closing the top's setup, clock slew and markers,
+  and the grid link's hold that stays open.
+- ``007_flat_timing.rst``: flat timing across the hierarchy and the target
+  check.
