@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Mend slew, capacitance and fanout first, with room for the sign-off extraction.
+# Free test_mode for it: held constant by case analysis, its nets were skipped,
+# but sign-off holds their slew to the limit as well.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
 slack_line "repaired, changed nets estimated"
