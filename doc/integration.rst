@@ -163,10 +163,9 @@ accepted. To apply new values from a given brick on:
    copy.
 #. Send the brick's particle list.
 
-After a core reset alone, the core pulls the committed copy again and uses the
-reset values until the pull completes. If the first brick after the reset must
-use your values, write ``COMMIT`` and wait for ``COMMIT[0]`` low before its
-particle list. A fabric reset returns the registers to their reset values. The
+After a core reset alone, the core pulls the committed copy again, and
+``part_ready`` stays low until the pull completes, so the first brick after
+the reset already uses the committed copy. A fabric reset returns the registers to their reset values. The
 core keeps its copy, unless a pull was in progress when the fabric reset fell,
 in which case the core takes the reset values. After a fabric reset, write and
 commit the registers again.
@@ -174,8 +173,10 @@ commit the registers again.
 Sign-off status
 ---------------
 
-The block is not yet signed off. No sign-off run has passed at either level,
-and the hand-off views have not been built yet. The sizes and chain counts in
-these notes are estimates until the first synthesis and layout replace them. The SRAMs are abstract models. Their
-timing view is typical only, so timing through them is an estimate, and the
-block's GDS contains no SRAM layout.
+The block is not signed off. The pipe partition has been routed and run
+through the whole sign-off command, and the top has been routed with the
+pipe's views; the open items are in ``signoff/pending`` and in the README. The
+pipe's views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
+the routed pipe. The SRAMs are abstract models. Their timing view is typical
+only, so timing through them is an estimate, and the block's GDS contains no
+SRAM layout.

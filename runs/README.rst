@@ -90,6 +90,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 91
      - 0
      - 5,090
+   * - 9
+     - fie_pipe
+     - bfdf75c
+     - sign-off, PASS
+     - +18.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 6,614
+   * - 11b
+     - starling_fie
+     - acb66a9
+     - sign-off without DRC
+     - -10.6
+     - -100.8
+     - +0.6
+     - n/a
+     - not run
+     - 4,909
 
 Records
 -------
@@ -105,3 +125,4 @@ Records
   and the grid link's hold that stays open.
 - ``007_flat_timing.rst``: flat timing across the hierarchy and the target
   check.
+- ``008_top_signoff.rst``: the pipe's whole sign-off and the top's runs.
