@@ -30,7 +30,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # Scripts of the stages after placement
-CTS_SCRIPTS := flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl \
+CTS_SCRIPTS := flow/clock.mk flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/stage_report.tcl $(wildcard tools/hooks/*.tcl)
 GRT_SCRIPTS := flow/scripts/grt_settings.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl
 FINAL_SCRIPTS := flow/scripts/final_report.tcl flow/scripts/stage_report.tcl

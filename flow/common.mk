@@ -63,44 +63,8 @@ export FIE_PLACE_REPAIR ?= 1
 export FIE_SLVT_PATTERN = *_SL
 export FIE_SLVT_MAX_PCT ?= 25
 
-# Clock tree
-# The flow builds the trunk and the leaf levels itself and hands only the
-# leaf nets to the tree builder, then balances the gated branches and reads
-# the constraints again before repair, so that the builder's own repair is
-# skipped and its report of the stage is left out.
-export PRE_CTS_TCL = $(FIE_FLOW)/scripts/clock_tree.tcl
-export POST_CTS_TCL = $(FIE_FLOW)/scripts/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export SKIP_REPORT_METRICS = 1
-export FIE_SDC_FILE = $(SDC_FILE)
-export FIE_TRUNK_CLOCK = core_clk
-export FIE_CLOCK_GATE_PATTERN = ICG*
-export FIE_CLOCK_GATE_PIN = CLK
-export FIE_TAP_SINKS ?= 12
-export FIE_TRUNK_REPEAT_UM ?= 100
-export FIE_TRUNK_NODE_REPEAT_UM ?= 0
-export FIE_PORT_BUFFER = BUFx24_ASAP7_75t_L
-export FIE_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-export FIE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export FIE_TAP_BUFFER = BUFx16f_ASAP7_75t_L
-export FIE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export FIE_BLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export FIE_LEAF_SINKS ?= 20
-export FIE_LEAF_SPAN ?= 24
-export FIE_CLOCK_GATE_SIZES = 2 ICGx2_ASAP7_75t_L 6 ICGx4_ASAP7_75t_L 100 ICGx5_ASAP7_75t_L
-export FIE_GATE_BUFFER = BUFx24_ASAP7_75t_L
-export FIE_DRIVER_LEAVES ?= 6
-export FIE_DRIVER_SPAN ?= 30
-export FIE_GATE_FANOUT ?= 3
-export FIE_BRANCH_FANOUT ?= 6
-export FIE_LEAF_DRIVER_SIZES = 1 BUFx4_ASAP7_75t_L 3 BUFx8_ASAP7_75t_L 5 BUFx10_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L
-export FIE_LEAF_BUFFER_SIZES = 4 BUFx4_ASAP7_75t_L 10 BUFx8_ASAP7_75t_L 20 BUFx12_ASAP7_75t_L
-export FIE_CTS_ARGS ?=
-export FIE_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
-export FIE_CLOCK_PAD_PS ?= 30
-export FIE_CLOCK_PAD_SIDE ?= output
-export FIE_CLOCK_BALANCE_PS ?= 10
-export FIE_CLOCK_BALANCE_ROUNDS ?= 3
+# Clock tree: in a file of its own, which only the clock tree stage hashes
+include $(FIE_FLOW)/clock.mk
 
 # Repair after the tree
 export HOLD_SLACK_MARGIN ?= 12
