@@ -22,6 +22,7 @@ export PRE_FLOORPLAN_TCL = $(FIE_FLOW)/starling_fie/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FIE_FLOW)/starling_fie/macros.tcl
 export IO_CONSTRAINTS = $(FIE_FLOW)/starling_fie/pins.tcl
 export PDN_TCL = $(FIE_FLOW)/starling_fie/pdn.tcl
+export POST_PDN_TCL = $(FIE_FLOW)/starling_fie/pdn_rails.tcl
 
 # Port registers of the links kept at their edges
 export POST_TAPCELL_TCL = $(FIE_FLOW)/starling_fie/regions.tcl

@@ -4,16 +4,205 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+# The column's M6 straps: a VSS strap and a VDD strap 0.384 um above it in
+# every 5.4 um, the first VSS strap's centre m6_offset above the core's edge
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# M8 and M9 straps: 1.6 um wide, 1.0 um apart, the spacing that the
+# technology LEF asks between wires over 1 um wide (0.4 um left 32 spacing
+# markers)
+set top_width 1.6
+set top_spacing 1.0
+
+# The pipes' M6 power pins in die coordinates, as {net x_min y_min x_max y_max}
+proc pipe_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne $::env(FIE_PIPE)} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set width [$master getWidth]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      error "power grid: [$inst getName] stands in $orient; the grid expects pipes unturned or mirrored about the y axis"
+    }
+    foreach mterm [$master getMTerms] {
+      set net [$mterm getName]
+      if {$net ni {VDD VSS}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set xl [$box xMin]
+          set xh [$box xMax]
+          if {$orient eq "MY"} {
+            lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+          }
+          lappend pins [list $net \
+            [expr {double($x0 + $xl) / $dbu}] [expr {double($y0 + [$box yMin]) / $dbu}] \
+            [expr {double($x0 + $xh) / $dbu}] [expr {double($y0 + [$box yMax]) / $dbu}]]
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "power grid: no M6 power pins of $::env(FIE_PIPE) found"
+  }
+  return $pins
+}
+set pins [pipe_pins]
+
+# M9: the drop analysis draws a macro's current into its pins at their
+# middle, and an M6 pin carries it sideways to the nearest via stack at
+# 1.3 ohm an um. Run 11b had the west pipes' middles 8.4 um from their
+# stacks (14.3 mV, 2.04%) and the SRAMs' 8.2 um (8.9 mV). So every pipe's
+# pin middle gets a VSS strap just west of it and a VDD strap just east of
+# it, 0.5 um away, and the pitch divides the way between the west and the
+# east pipes into whole steps of 16 to 24 um: the one that brings the SRAMs'
+# pin middles nearest to a pair, and the wider one of equals.
+set middles {}
+foreach pin $pins {
+  lassign $pin net xl yl xh yh
+  lappend middles [format %.3f [expr {($xl + $xh) / 2.0}]]
+}
+set middles [lsort -real -unique $middles]
+set west [lindex $middles 0]
+set east [lindex $middles end]
+foreach middle $middles {
+  if {abs($middle - $west) > 0.05 && abs($middle - $east) > 0.05} {
+    error "power grid: pipe pins with their middle at $middle um, apart from the west ($west) and east ($east) pipes"
+  }
+}
+set sram_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(FIE_SRAM)} {
+    set box [$inst getBBox]
+    lappend sram_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+if {[llength $sram_middles] == 0} {
+  error "power grid: no $::env(FIE_SRAM) found"
+}
+set best_steps 0
+for {set steps [expr {int(ceil(($east - $west) / 24.0))}]} {$steps <= int(floor(($east - $west) / 16.0))} {incr steps} {
+  set pitch [expr {($east - $west) / $steps}]
+  set worst 0
+  foreach middle $sram_middles {
+    set phase [expr {fmod($middle - $west, $pitch)}]
+    set worst [expr {max($worst, min($phase, $pitch - $phase))}]
+  }
+  if {$best_steps == 0 || $worst < $best_worst - 0.01} {
+    set best_steps $steps
+    set best_worst $worst
+  }
+}
+if {$best_steps == 0} {
+  error "power grid: no pitch of 16 to 24 um between the pipes at $west and $east um"
+}
+set m9_pitch [expr {round(($east - $west) / $best_steps * 1000) / 1000.0}]
+set half_pair [expr {($top_width + $top_spacing) / 2.0}]
+set m9_offset [expr {fmod($west - $half_pair - $core_x, $m9_pitch)}]
+if {$m9_offset < $top_width} {
+  set m9_offset [expr {$m9_offset + $m9_pitch}]
+}
+puts [format "Power grid: pipe pin middles at %.3f and %.3f um, M9 pairs every %.3f um from %.3f um, SRAM middles at most %.2f um from a pair" \
+  $west $east $m9_pitch [expr {$core_x + $m9_offset}] $best_worst]
+
+# A pair at each end of the core where the regular pairs leave over 5.2 um:
+# the channel's rows there held the port registers and were fed over 13 um
+# of M6 from the first pair (7.1 mV on VDD in a trial on the placed top)
+set core_width [expr {double([$core dx]) / $dbu}]
+set edge_pairs {}
+if {$m9_offset - $top_width / 2.0 >= 2 * ($top_width + $top_spacing)} {
+  lappend edge_pairs [expr {$top_width / 2.0}]
+}
+# The set's width counts from its offset, so the east pair ends a strap's
+# half width short of the core's edge
+set last [expr {$m9_offset + floor(($core_width - $m9_offset - 2 * $half_pair) / $m9_pitch) * $m9_pitch}]
+set east_offset [expr {$core_width - 2 * $top_width - $top_spacing - $top_width / 2.0}]
+if {($east_offset - $top_width / 2.0) - ($last + 2 * $half_pair + $top_width / 2.0) >= $top_width + 2 * $top_spacing} {
+  lappend edge_pairs $east_offset
+}
+puts "Power grid: M9 pairs at the core's ends from [join [lmap offset $edge_pairs {format %.3f [expr {$core_x + $offset}]}] { and }] um"
+
+# M8: a via stack from M6 to M9 cannot pass an M8 strap of the other net,
+# and in run 11b the M8 straps stood over every fourth M6 strap of the other
+# net, which left those without stacks. So the M8 straps lie in the widest
+# band, in every 5.4 um of height, that no M6 strap or pin of either net
+# crosses, the column's and the pipes' alike, with clear_um to each side.
+set clear_um 0.3
+set bands {}
+foreach pin $pins {
+  lassign $pin net xl yl xh yh
+  lappend bands [list [expr {fmod($yl - $clear_um, $m6_pitch)}] [expr {$yh - $yl + 2 * $clear_um}]]
+}
+foreach first [list $m6_offset [expr {$m6_offset + $m6_width + $m6_spacing}]] {
+  set low [expr {$core_y + $first - $m6_width / 2.0 - $clear_um}]
+  lappend bands [list [expr {fmod($low, $m6_pitch)}] [expr {$m6_width + 2 * $clear_um}]]
+}
+# Unfold the taken bands over two periods and find the widest free gap
+set taken {}
+foreach band $bands {
+  lassign $band start length
+  if {$start < 0} {
+    set start [expr {$start + $m6_pitch}]
+  }
+  lappend taken [list $start [expr {$start + $length}]]
+  lappend taken [list [expr {$start + $m6_pitch}] [expr {$start + $length + $m6_pitch}]]
+}
+set taken [lsort -real -index 0 $taken]
+set best_gap 0
+set reach [lindex $taken 0 1]
+foreach band [lrange $taken 1 end] {
+  lassign $band start end
+  if {$start - $reach > $best_gap} {
+    set best_gap [expr {$start - $reach}]
+    set best_middle [expr {($start + $reach) / 2.0}]
+  }
+  set reach [expr {max($reach, $end)}]
+}
+if {$best_gap < $top_width} {
+  error [format "power grid: the widest band free of M6 in each %.1f um is %.3f um, under the M8 strap's %.1f um" \
+    $m6_pitch $best_gap $top_width]
+}
+# The first M8 strap (VSS) centred in that band, the VDD strap two periods above
+set m8_pitch [expr {4 * $m6_pitch}]
+set m8_offset [expr {fmod($best_middle - $core_y, $m6_pitch)}]
+while {$m8_offset < $top_width} {
+  set m8_offset [expr {$m8_offset + $m6_pitch}]
+}
+set m8_spacing [expr {2 * $m6_pitch - $top_width}]
+puts [format "Power grid: M8 in a free band of %.3f um, straps every %.1f um from %.3f um" \
+  $best_gap $m8_pitch [expr {$core_y + $m8_offset}]]
+
 # Rails and straps of the column, with M8 and M9 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Space the M8 and M9 straps by 1.0 um, the spacing that the technology LEF
-# asks between wires over 1 um wide; 0.4 um left 32 spacing markers
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
+foreach offset $edge_pairs {
+  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {2 * $m9_pitch}] \
+    -offset $offset -number_of_straps 2 -starts_with GROUND
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
