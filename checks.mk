@@ -16,7 +16,7 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := sim/fakeram_256x64.v
 
 .PHONY: ci signoff signoff-pipe signoff-top flat-timing-signed signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
-  floorplan-top-routed scan-pipe scan-top xcheck \
+  floorplan-top-routed scan-pipe scan-top scan-pipe-routed scan-top-routed xcheck \
   test-grade test-floorplan test-scan test-xcheck netlist-pipe netlist-top
 
 # Placed netlists
@@ -29,8 +29,19 @@ $(TOP_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
 netlist-pipe: $(PIPE_NETLIST)
 netlist-top: $(TOP_NETLIST)
 
+# Routed netlists, from the final databases: the placed netlists with the
+# clock trees, the hold and repair buffers and the top's ECO
+PIPE_ROUTED_NETLIST := $(CHECKS_DIR)/fie_pipe/routed.v
+TOP_ROUTED_NETLIST := $(CHECKS_DIR)/starling_fie/routed.v
+
+$(PIPE_ROUTED_NETLIST): $(BUILD)/fie_pipe/stamps/final.out.sha scripts/write_netlist.tcl
+	$(call write_placed_netlist,$(fie_pipe_FINAL_RESULTS)/6_final.odb,$@)
+
+$(TOP_ROUTED_NETLIST): $(BUILD)/starling_fie/stamps/final.out.sha scripts/write_netlist.tcl
+	$(call write_placed_netlist,$(starling_fie_FINAL_RESULTS)/6_final.odb,$@)
+
 # Sign-off groups that need only the sources
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	signoff run signoff/starling_fie.toml --only $(CI_SIGNOFF_CHECKS) -j $(CHECK_THREADS) --out $(CHECKS_DIR)/signoff_ci
 
@@ -98,6 +109,16 @@ scan-top: $(TOP_NETLIST) $(PIPE_NETLIST)
 	  --chains $(BUILD)/starling_fie/scan_chains.txt --partition-chains $(BUILD)/fie_pipe/scan_chains.txt --partitions 4 \
 	  --hold test_mode=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_DIR)/scan_top
 
+# Scan shift through every chain of the routed netlists
+scan-pipe-routed: $(PIPE_ROUTED_NETLIST)
+	$(SCAN_SHIFT) --top fie_pipe --netlist $(PIPE_ROUTED_NETLIST) --chains $(BUILD)/fie_pipe/scan_chains.txt \
+	  --hold core_rst_n=1 --out $(CHECKS_DIR)/scan_pipe_routed
+
+scan-top-routed: $(TOP_ROUTED_NETLIST) $(PIPE_ROUTED_NETLIST)
+	$(SCAN_SHIFT) --top starling_fie --netlist $(TOP_ROUTED_NETLIST) --netlist $(PIPE_ROUTED_NETLIST) \
+	  --chains $(BUILD)/starling_fie/scan_chains.txt --partition-chains $(BUILD)/fie_pipe/scan_chains.txt --partitions 4 \
+	  --hold test_mode=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_DIR)/scan_top_routed
+
 # Control outputs after each reset, on RTL
 xcheck:
 	$(PYTHON) scripts/four_state.py --config tests/cases/four_state_pipe.toml --simulate "$(XCHECK_SIMULATE)" \
@@ -143,7 +164,7 @@ ci:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
-  signoff-pipe:final-pipe signoff-top:final-top scan-pipe:final-pipe scan-top:final-top xcheck \
+  signoff-pipe:final-pipe signoff-top:final-top scan-pipe-routed:final-pipe scan-top-routed:final-top xcheck \
   flat-timing-signed:signoff-top check-targets:signoff-top
 
 signoff-pipe:
