@@ -10,7 +10,7 @@ FLOW_MODE ?= flow
 STAGE ?= 3_place
 MODE ?= func_aged
 
-.PHONY: all grade synth place abstract-pipe signoff clean FORCE
+.PHONY: all grade synth place abstract-pipe handoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -270,6 +270,36 @@ $(BUILD)/starling_fie/stamps/eco.out.sha: $(TOP_ECO_RESULTS)/5_route.odb FORCE
 
 eco-top: $(TOP_ECO_RESULTS)/5_route.odb
 .PHONY: eco-top
+
+# Hand-off views of the routed top for chip integration: GDS with the pipes
+# merged, netlist, parasitics, abstract, a timing view for each corner and
+# age and the constraints of each mode, each written in a session of its
+# own, with the pipe's own views beside them
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func_fresh func_aged shift_fresh shift_aged
+
+$(HANDOFF)/starling_fie.lef: $(BUILD)/starling_fie/stamps/final.out.sha flow/scripts/handoff.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fie_pipe
+	$(foreach corner,$(VIEW_CORNERS),$(foreach age,$(VIEW_AGES),\
+	  $(starling_fie_ORFS) $(starling_fie_FINAL_FLAGS) run RUN_SCRIPT=$(abspath flow/scripts/handoff.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_$(corner)_$(age) FIE_HANDOFF_KIND=views FIE_HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    FIE_VIEW_CORNER=$(corner) FIE_VIEW_AGE=$(age) > /dev/null && \
+	  test -s $(HANDOFF)/starling_fie_$(corner)_$(age).lib &&)) true
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(starling_fie_ORFS) $(starling_fie_FINAL_FLAGS) run RUN_SCRIPT=$(abspath flow/scripts/handoff.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_$(mode) FIE_HANDOFF_KIND=sdc FIE_HANDOFF_MODE=$(mode) FIE_HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null && \
+	  test -s $(HANDOFF)/starling_fie_$(mode).sdc &&) true
+	cp $(BUILD)/starling_fie/final.gds $(HANDOFF)/starling_fie.gds
+	cp $(BUILD)/starling_fie/final.v $(HANDOFF)/starling_fie.v
+	cp $(starling_fie_FINAL_RESULTS)/6_final.spef $(HANDOFF)/starling_fie.spef
+	cp $(PIPE_VIEWS)/fie_pipe.lef $(PIPE_VIEW_LIBS) $(BUILD)/fie_pipe/final.gds $(BUILD)/fie_pipe/final.v $(HANDOFF)/fie_pipe/
+	cp $(fie_pipe_FINAL_RESULTS)/6_final.spef $(HANDOFF)/fie_pipe/fie_pipe.spef
+	test -s $@
+	@ls $(HANDOFF) $(HANDOFF)/fie_pipe
+
+handoff: $(HANDOFF)/starling_fie.lef
+.PHONY: handoff
 
 synth: synth-pipe synth-top
 place: place-pipe place-top

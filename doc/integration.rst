@@ -1,8 +1,8 @@
 Starling-FIE integration notes
 ==============================
 
-Starling-FIE is delivered as one hard block, ``starling_fie``, of about
-340 x 228 um (an estimate until the first synthesis). It contains four
+Starling-FIE is delivered as one hard block, ``starling_fie``, of
+420.39 x 280.26 um. It contains four
 hardened ``fie_pipe`` partitions and 28 ``fakeram_256x64`` SRAMs. The chip
 carries eight copies, one for each brick of the potential grid. The behaviour
 at the ports and registers is specified in *Starling-FIE interface*, and the
@@ -11,7 +11,10 @@ floorplan and clocking in *Starling-FIE plan*.
 Hand-off views
 --------------
 
-The Makefile builds each view from a clean checkout.
+``make handoff`` builds each view from a clean checkout into
+``build/handoff/``, with the pipe's own views in ``build/handoff/fie_pipe/``.
+Each timing view and each mode's constraints come from a session of their
+own on the routed database, with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +30,10 @@ The Makefile builds each view from a clean checkout.
        power pins on M9. The pipe abstract is handed over as well.
    * - Liberty
      - Timing of the block in the functional mode at SS (0.63 V, 100 C), TT
-       and FF, each fresh and aged, six views in all.
+       and FF, each fresh and aged, six views in all, with ``scan_en`` left
+       free so that the shift arcs are kept. The views are written without
+       port drivers, which a timing model would count into every arc of the
+       clock port; time your own drivers against them.
    * - netlist
      - The routed Verilog netlist of the top, with the pipes as instances,
        and of the pipe.
