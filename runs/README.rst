@@ -110,6 +110,36 @@ otherwise; area is the standard-cell area without the SRAMs.
      - n/a
      - not run
      - 4,909
+   * - 12
+     - fie_pipe
+     - a3d2493
+     - sign-off, PASS
+     - +22.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,555
+   * - 13
+     - starling_fie
+     - a3d2493
+     - sign-off without DRC
+     - +1.1
+     - 0
+     - +0.5
+     - n/a
+     - not run
+     - 4,715
+   * - 14
+     - starling_fie
+     - 589d4b0
+     - sign-off, OPEN
+     - +1.1
+     - 0
+     - +0.5
+     - n/a
+     - 7,032
+     - 4,715
 
 Records
 -------
@@ -126,3 +156,7 @@ Records
 - ``007_flat_timing.rst``: flat timing across the hierarchy and the target
   check.
 - ``008_top_signoff.rst``: the pipe's whole sign-off and the top's runs.
+- ``009_clock_and_grid.rst``: the SLVT clock network, the top's power grid
+  and via stacks, and the sign-off of both levels.
+- ``010_rtl_freeze.rst``: the RTL freeze, with the commit, cell counts and
+  outlines.
