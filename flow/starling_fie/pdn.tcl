@@ -208,15 +208,21 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach M6 from M9 with via stacks alone, so that M7 stays free for signals
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Reach M6 from M9 with via stacks alone, so that M7 stays free for signals.
+# Each cut of V6 and V7 stands on an M7 pad of its own, 0.112 um from the
+# next in both directions. A stack of wide bars on one M7 pad broke the deck's
+# M7 width limit of 0.64 um and its V6 spacing of 45 nm (run 14: 593 and
+# 6,439 markers); pads at 0.096 um kept the M7 pads' vertical spacing of
+# 40 nm short.
+set stack_via {-cut_pitch {0.112 0.112} -split_cuts {M7 0.112} -dont_use_vias {.*widePWR.*}}
+add_pdn_connect -grid core -layers {M6 M9} {*}$stack_via
 
 # Pipes: their M6 power pins from the M9 straps above, through M7 and M8 by vias only.
 # Stop the column's straps at the rows' halo around a pipe. Ended 0.19 um short of a pipe's
 # edge, an M6 strap left no room for the wires into the pipe's M6 pins (five spacing markers).
 define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $::env(FIE_PIPE) -grid_over_boundary \
   -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
-add_pdn_connect -grid pipes -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid pipes -layers {M6 M9} {*}$stack_via
 
 # SRAMs: their M4 rails from the M5 straps above
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(FIE_SRAM) \
