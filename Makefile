@@ -105,9 +105,10 @@ $$($(1)_DIR)/stamps/floorplan.out.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 
 floorplan-$(2): $$($(1)_RESULTS)/2_floorplan.odb
 
-# Placement: global placement, scan stitching, repair, detailed placement
+# Placement: global placement, scan stitching, pins, repair, detailed placement.
+# The pins' constraints act at placement, so they count here too.
 $$($(1)_DIR)/stamps/place.sha: FORCE
-	$$(call hash_stamp,$$($(1)_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl,$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
+	$$(call hash_stamp,$$($(1)_CONFIG) $$(wildcard flow/$(1)/pins.tcl) flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl,$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/floorplan.out.sha $$($(1)_DIR)/stamps/place.sha
 	$$($(1)_ORFS) do-place
@@ -252,17 +253,21 @@ starling_fie_FINAL_RESULTS := $(TOP_ECO_RESULTS)
 starling_fie_FINAL_FLAGS := FLOW_VARIANT=eco
 $(eval $(call level_rules,starling_fie,top,$(TOP_RTL),fie_pipe,$(PIPE_RELEASE),$(BUILD)/starling_fie/stamps/pipe_release.sha))
 
+# The tool layer's own repair settings for the ECO, where it has them
+ECO_REPAIR_TCL := $(wildcard $(TOOLS_DIR)eco/repair.tcl)
+
 # Timing ECO on the routed top: repair on extracted wires, legalize the
 # changed cells alone and route their nets again, as a flow variant of its
 # own that the final stage then finishes
 $(BUILD)/starling_fie/stamps/eco.sha: FORCE
-	$(call hash_stamp,$(starling_fie_CONFIG) flow/scripts/eco.tcl,$(PNR_VERSION) $(LAYOUT_OVERRIDES))
+	$(call hash_stamp,$(starling_fie_CONFIG) flow/scripts/eco.tcl $(ECO_REPAIR_TCL),$(PNR_VERSION) $(LAYOUT_OVERRIDES))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(BUILD)/starling_fie/stamps/route.out.sha $(BUILD)/starling_fie/stamps/eco.sha
 	@mkdir -p $(TOP_ECO_RESULTS)
 	cp $(starling_fie_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_0_routed.odb
 	cp $(starling_fie_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_0_routed.sdc
-	$(starling_fie_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(starling_fie_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  $(if $(ECO_REPAIR_TCL),FIE_ECO_REPAIR_TCL=$(abspath $(ECO_REPAIR_TCL)))
 	@grep "^ECO:" $(BUILD)/starling_fie/logs/asap7/starling_fie/eco/5_4_eco.log
 
 $(BUILD)/starling_fie/stamps/eco.out.sha: $(TOP_ECO_RESULTS)/5_route.odb FORCE

@@ -44,8 +44,76 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+
+# Give the link registers that capture input ports, and the buffers before
+# them, the SLVT flavour of their cell. Their window between the port budget's
+# setup at SS and its hold at FF is the narrowest of the top (run 15: -3.2 ps
+# of setup with the hold buffers that the minimum input delay of 0 needs).
+# The SLVT scan flop's setup at SS is 8 to 10 ps shorter and its hold at FF
+# 1 ps longer, and an SLVT buffer's delay at SS is 1.65 to 1.75 times that at
+# FF, against 1.85 to 1.95 for RVT, so hold at FF costs less setup at SS.
+set swapped 0
+set swapped_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set link_port 0
+  foreach pattern $::env(FIE_PORT_SKEW_PORTS) {
+    if {[string match $pattern [$bterm getName]]} {
+      set link_port 1
+    }
+  }
+  if {!$link_port} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+        set fast [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+        set fast_master [[ord::get_db] findMaster $fast]
+        if {$fast ne $master && $fast_master ne "NULL"} {
+          $inst swapMaster $fast_master
+          incr swapped_buffers
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        set fast [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+        set fast_master [[ord::get_db] findMaster $fast]
+        if {$fast ne $master && $fast_master ne "NULL"} {
+          $inst swapMaster $fast_master
+          incr swapped
+        }
+      }
+    }
+  }
+}
+puts "ECO: $swapped registers that capture link inputs, and $swapped_buffers buffers before them, now SLVT"
+
+# A tool's own repair settings, where the tool layer gives them
+if {[info exists ::env(FIE_ECO_REPAIR_TCL)] && $::env(FIE_ECO_REPAIR_TCL) ne ""} {
+  source $::env(FIE_ECO_REPAIR_TCL)
+}
 repair_timing -setup -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Mend hold with SLVT cells alone, for the same reason
+set slower [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_L}]
+set_dont_use $slower
 repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+unset_dont_use $slower
+set_dont_use $::env(DONT_USE_CELLS)
 slack_line "repaired, changed nets estimated"
 
 # Legalize the new and resized cells only: hold every other cell in place
