@@ -112,8 +112,17 @@ Ports
      - south
      - none
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 5 ns in and out in scan shift
+       ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` of
+       chains 0 to 4 and of the south pipes ``u_pipe2`` and ``u_pipe3``
+       (chains 15 to 24)
+     - 5 ns in and out in scan shift; scan outputs half the period in the
+       functional modes
+   * - scan of the north pipes
+     - north
+     - none
+     - ``scan_in`` and ``scan_out`` of chains 5 to 14 (``u_pipe0`` and
+       ``u_pipe1``)
+     - as the south scan pins
 
 The budgets are maximum delays outside the block, and the minimum is zero.
 Each port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load, so

@@ -243,7 +243,11 @@ The floorplan follows the data flow. Grid beats enter at the north end of the
 central column and fill the store below them. The crossbar runs sideways into
 the pipes. Particles enter at the west edge through the west channel, and
 forces leave at the east edge through the east channel. The AHB-Lite slave,
-the clock and reset pins and the scan pins are at the south end.
+the clock and reset pins, the test pins and the scan pins of the top's own
+chains and of the south pipes' chains are at the south end. The scan pins of
+the north pipes' chains are at the north end beside the grid link: the
+functional modes time a scan output at half the period, and the way from a
+north pipe to the south end missed it.
 
 Central column
 ~~~~~~~~~~~~~~
@@ -320,7 +324,7 @@ grid link                  north            909          590           292
 particle link              west             909          410           472
 force link                 east             909          365           517
 AHB-Lite                   south            2,000        1,000         973
-scan, shift modes          south            10,000       5,000         4,973
+scan, shift modes          south, north     10,000       5,000         4,973
 pipe edge, each side       inner pipe edge  909          441           441
 =========================  ===============  ===========  ============  ===========
 
