@@ -298,7 +298,9 @@ $(HANDOFF)/starling_fie.lef: $(BUILD)/starling_fie/stamps/final.out.sha flow/scr
 	cp $(BUILD)/starling_fie/final.gds $(HANDOFF)/starling_fie.gds
 	cp $(BUILD)/starling_fie/final.v $(HANDOFF)/starling_fie.v
 	cp $(starling_fie_FINAL_RESULTS)/6_final.spef $(HANDOFF)/starling_fie.spef
-	cp $(PIPE_VIEWS)/fie_pipe.lef $(PIPE_VIEW_LIBS) $(BUILD)/fie_pipe/final.gds $(BUILD)/fie_pipe/final.v $(HANDOFF)/fie_pipe/
+	cp $(PIPE_VIEWS)/fie_pipe.lef $(PIPE_VIEW_LIBS) $(HANDOFF)/fie_pipe/
+	cp $(BUILD)/fie_pipe/final.gds $(HANDOFF)/fie_pipe/fie_pipe.gds
+	cp $(BUILD)/fie_pipe/final.v $(HANDOFF)/fie_pipe/fie_pipe.v
 	cp $(fie_pipe_FINAL_RESULTS)/6_final.spef $(HANDOFF)/fie_pipe/fie_pipe.spef
 	test -s $@
 	@ls $(HANDOFF) $(HANDOFF)/fie_pipe
