@@ -162,6 +162,77 @@ rules left out): 27 cuts of V6 and V7 a crossing instead of 15 bars. The
 grid's own drop analysis on the placed top read 0.77%/0.74%, against
 0.72%/0.70% for run 13's stacks.
 
-The margins at the top are thin: 1.1 ps of setup and 0.5 ps of hold. A
-shorter trunk in the pipe (155 ps from its pin to its gates) would widen the
-window of the grid link's inputs; it was not tried.
+Run 15: the rebuilt top
+-----------------------
+
+The top rebuilt with the new stacks came out of routing with the grid link's
+window closed again (final report, flow constraints at SS: setup -3.7 ps on a
+pipe's scan output, -3.2 ps on ``grid_data[37]``; hold -0.7 ps at FF), and
+the ECO's repair could mend neither. Three changes followed, each judged on
+the flow's final report:
+
+- The scan pins of the north pipes' chains moved to the north edge
+  (``flow/starling_fie/pins.tcl``). The way from ``u_pipe1`` to
+  ``scan_out[11]`` at the south edge was 236 um under four BUFx12f repeaters,
+  and the ECO found no better buffering; holding those nets to M6-M7 made the
+  miss 5.4 ps.
+- The ECO gives the registers that capture the link inputs, and the 923
+  buffers before them, the SLVT flavour of their cells, and mends hold with
+  SLVT cells alone. The SLVT scan flop's setup at SS is 8 to 10 ps shorter;
+  an SLVT buffer's delay at SS is 1.65 to 1.75 times that at FF, against 1.85
+  to 1.95 for RVT, so each ps of hold at FF costs less setup at SS.
+- The ECO's repair runs at a higher price of period against area
+  (``tools/eco/repair.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - final report (flow constraints)
+     - after routing
+     - after the ECO
+   * - setup WNS at SS
+     - -3.1 ps
+     - +33.7 ps
+   * - hold WNS at FF
+     - -6.4 ps
+     - +4.2 ps
+
+``signoff run signoff/starling_fie.toml -j 12 --record`` at commit 4523cf6
+(44 min) gave **SIGNOFF PASS**, 29 checks, with the pending list empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 15
+   * - setup WNS at SS aged
+     - +1.1 ps
+     - +36.8 ps
+   * - hold WNS at FF aged, fresh
+     - +0.5 ps
+     - +2.2 ps, +5.0 ps
+   * - IR drop VDD, VSS
+     - 0.65%, 0.69%
+     - 0.69%, 0.74%
+   * - judged DRC markers (250 of 1,247 windows)
+     - 7,032 in two rules
+     - none; 90,014 in 15 rules that stock blocks break too
+   * - mutants
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - verdict
+     - OPEN (drc)
+     - SIGNOFF PASS
+
+On run 15's extraction, flat timing (``make flat-timing-signed``) passed all
+12 mode and corner runs, with setup +22.7 ps at SS aged and hold +4.0 ps at
+FF aged, and the target check passed 14 of 14: SLVT 19.2% in the pipe, 17.1%
+at the top and 18.9% over the block, the top's trunk 96.8% on M6-M7, and IR
+1.56% on VDD and 1.26% on VSS over both levels. The scan shift passed through
+all 25 chains of the routed netlists, and ``make handoff`` wrote the views of
+this layout.
+
+The hold margin of the grid link's inputs stays small (+2.2 ps at FF aged in
+sign-off, +4.0 ps flat). A shorter trunk in the pipe, from its clock pin to
+its clock gates, would widen their window; it was not tried.

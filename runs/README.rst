@@ -140,6 +140,16 @@ otherwise; area is the standard-cell area without the SRAMs.
      - n/a
      - 7,032
      - 4,715
+   * - 15
+     - starling_fie
+     - 4523cf6
+     - sign-off, PASS
+     - +36.8
+     - 0
+     - +2.2
+     - n/a
+     - 0
+     - 4,747
 
 Records
 -------
