@@ -188,10 +188,12 @@ commit the registers again.
 Sign-off status
 ---------------
 
-The block is not signed off. The pipe partition has been routed and run
-through the whole sign-off command, and the top has been routed with the
-pipe's views; the open items are in ``signoff/pending`` and in the README. The
-pipe's views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
+Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
+pipe first and then the top with the pipe's views (records 12 and 15 in
+``runs/``), and flat timing of the top with each pipe's netlist and
+parasitics passes in every mode and corner. The grid link's inputs meet hold
+at FF aged by 2.2 ps, so keep your side's minimum delay on ``grid_*`` at or
+above zero. The pipe's views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
 the routed pipe. The SRAMs are abstract models. Their timing view is typical
 only, so timing through them is an estimate, and the block's GDS contains no
 SRAM layout.
