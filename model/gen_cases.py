@@ -23,6 +23,8 @@ RANGE = 9
 EMPTY = 10
 SATURATE = 11
 RANDOM = 12
+CLUSTER = 13
+REORDER = 14
 
 WORK_BRICKS = 9
 SMALL_BRICKS = 8
@@ -192,6 +194,28 @@ class Cases:
             counts = [rng.randrange(0, 129) for _ in range(4)]
             counts[index] = 128
             self.add(RANDOM, (index + 2) % 5, self.spread(counts))
+
+        # Clustered bins whose points are covered an odd number of times. In the first tile one slot of
+        # each pass sits a cell east of the others, so the covered points of a row take P-1, P, P, P and
+        # 1 pairs. The other tiles shift the slots along a diagonal, split a cell's bin over two passes
+        # and overlap supports by one column.
+        for brick in range(2):
+            lists = [[], [], [], []]
+            for cz in range(8):
+                cx, cy = (cz * 3 + brick) % 7, (cz * 5 + 2 * brick) % 7
+                lists[0] += [self.particle(0, cz, cell=(cx + 1, cy))] + [self.particle(0, cz, cell=(cx, cy)) for _ in range(passes - 1)]
+                lists[1] += [self.particle(1, cz, cell=(8 + (cx + step) % 8, (cy + step) % 8)) for step in range(passes)]
+                lists[2] += [self.particle(2, cz, cell=(cx, 8 + cy)) for _ in range(passes + 1 + brick)]
+                lists[3] += [self.particle(3, cz, cell=(8 + (cx + 3 * (index % 2)) % 8, 8 + cy)) for index in range(passes + brick)]
+            self.add(CLUSTER, (brick + 3) % 5, self.interleave(lists))
+
+        # Out-of-order records at the start, middle and end of a tile, with records after them whose
+        # IDs must count only the accepted ones
+        lists = [[self.particle(0, cz) for cz in (5, 2, 3, 6, 6, 7)],
+                 [self.particle(1, cz) for cz in (0, 1, 1, 4, 1, 2)],
+                 [self.particle(2, cz) for cz in (0, 0, 3, 1, 2, 3, 4, 2, 5)],
+                 [self.particle(3, cz) for cz in (7, 0, 7)]]
+        self.add(REORDER, 2, self.interleave(lists))
 
     # Output files
     def write(self, folder):

@@ -24,6 +24,8 @@ module fie_tb;
   localparam int KIND_EMPTY = 10;
   localparam int KIND_SATURATE = 11;
   localparam int KIND_RANDOM = 12;
+  localparam int KIND_CLUSTER = 13;
+  localparam int KIND_REORDER = 14;
   localparam int WORK_BRICKS = 9;
   localparam int DEF_WORK = 0;
   localparam int DEF_SMALL = 9;
@@ -37,7 +39,9 @@ module fie_tb;
   localparam int DEF_EMPTY = 28;
   localparam int DEF_SATURATE = 29;
   localparam int DEF_RANDOM = 30;
-  localparam int DEF_COUNT = 34;
+  localparam int DEF_CLUSTER = 34;
+  localparam int DEF_REORDER = 36;
+  localparam int DEF_COUNT = 37;
 
   // Register map
   localparam logic [11:0] REG_SCALE_X = 12'h000;
@@ -172,6 +176,7 @@ module fie_tb;
 
   // Link drivers
   int grid_queue [$];
+  int grid_opened;
   int grid_def;
   int grid_beat;
   bit grid_fire;
@@ -208,6 +213,9 @@ module fie_tb;
   ahb_transfer_t data_phase;
   bit data_busy;
   int data_cycles;
+  int reset_waits;
+  bit bus_live;
+  longint address_reset_cycle;
   bit ahb_taken;
   bit other_ready;
   bit fabric_up;
@@ -302,7 +310,11 @@ module fie_tb;
       return KIND_BINS;
     if (def < DEF_RANDOM)
       return KIND_SHORT + def - DEF_SHORT;
-    return KIND_RANDOM;
+    if (def < DEF_CLUSTER)
+      return KIND_RANDOM;
+    if (def < DEF_REORDER)
+      return KIND_CLUSTER;
+    return KIND_REORDER;
   endfunction
 
   // Configuration epochs
@@ -427,6 +439,7 @@ module fie_tb;
     grid_data = '0;
     grid_last = 1'b0;
     grid_def = -1;
+    grid_opened = 0;
     grid_beat = 0;
     grid_fire = 1'b0;
     grid_beats_taken = 0;
@@ -445,6 +458,7 @@ module fie_tb;
         if (grid_def < 0 && grid_queue.size() > 0) begin
           grid_def = grid_queue.pop_front();
           grid_beat = 0;
+          grid_opened++;
         end
         if (grid_def >= 0 && $urandom_range(99) >= grid_gap_pct) begin
           grid_valid = 1'b1;
@@ -533,7 +547,9 @@ module fie_tb;
   end
 
   // Bus master with one address phase and one data phase in flight
-  assign ahb_hready = (data_busy && !data_phase.sel) ? other_ready : ahb_hreadyout;
+  // ahb_hready follows the slave of the data phase, and a default slave answers at once while no
+  // data phase is open, as after a reset of the master.
+  assign ahb_hready = !data_busy ? 1'b1 : data_phase.sel ? ahb_hreadyout : other_ready;
 
   function automatic ahb_transfer_t idle_transfer();
     ahb_transfer_t transfer;
@@ -546,10 +562,15 @@ module fie_tb;
     return transfer;
   endfunction
 
+  // A data phase that the fabric reset holds may wait after the reset too, with an OKAY response,
+  // before it ends as it would have without the reset
   function automatic void ahb_check_cycle();
+    int step;
     if (fabric_rst_n === 1'b0) begin
       if (ahb_hreadyout !== 1'b0 && $realtime > 3.0 * fabric_period_ns)
         fail($sformatf("fabric reset asserted: ahb_hreadyout %b, must be low", ahb_hreadyout));
+      if (data_busy)
+        reset_waits++;
       return;
     end
     if (!fabric_up) begin
@@ -564,11 +585,16 @@ module fie_tb;
       fail($sformatf("unknown bus response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       return;
     end
+    if (reset_waits > 0 && reset_waits == data_cycles && ahb_hreadyout == 1'b0 && ahb_hresp == 1'b0) begin
+      reset_waits++;
+      return;
+    end
+    step = data_cycles - reset_waits;
     if (data_phase.trans[1] && data_phase.error) begin
-      if (data_cycles == 0 && !(ahb_hreadyout == 1'b0 && ahb_hresp == 1'b1))
+      if (step == 0 && !(ahb_hreadyout == 1'b0 && ahb_hresp == 1'b1))
         fail($sformatf("transfer to %h (write %b, size %0d): first cycle of an ERROR response expected, got hreadyout %b hresp %b",
                        data_phase.addr, data_phase.write, data_phase.size, ahb_hreadyout, ahb_hresp));
-      if (data_cycles == 1 && !(ahb_hreadyout == 1'b1 && ahb_hresp == 1'b1))
+      if (step == 1 && !(ahb_hreadyout == 1'b1 && ahb_hresp == 1'b1))
         fail($sformatf("transfer to %h: second cycle of an ERROR response expected, got hreadyout %b hresp %b",
                        data_phase.addr, ahb_hreadyout, ahb_hresp));
     end else begin
@@ -580,13 +606,16 @@ module fie_tb;
         fail($sformatf("read of %h gave %h, expected %h under mask %h", data_phase.addr, ahb_hrdata, data_phase.expect_data,
                        data_phase.expect_mask));
     end
-    if (data_cycles > 16)
+    if (step > 16)
       fail($sformatf("data phase of the transfer to %h lasts %0d cycles", data_phase.addr, data_cycles));
   endfunction
 
   initial begin
     data_busy = 1'b0;
     data_cycles = 0;
+    reset_waits = 0;
+    bus_live = 1'b0;
+    address_reset_cycle = -1;
     ahb_taken = 1'b0;
     fabric_up = 1'b0;
     other_ready = 1'b1;
@@ -609,6 +638,9 @@ module fie_tb;
         data_busy = 1'b1;
         data_phase = address_phase;
         data_cycles = 0;
+        reset_waits = 0;
+        if (data_phase.sel && data_phase.trans[1] && fabric_rst_n === 1'b0)
+          address_reset_cycle = cycle;
         address_phase = idle_transfer();
       end else if (data_busy)
         data_cycles++;
@@ -764,8 +796,11 @@ module fie_tb;
     end
   endfunction
 
+  // A core reset makes both senders drop the brick in progress and start again at the first beat of a
+  // brick and of its list
   function automatic void flush_core();
     grid_queue.delete();
+    grid_opened = 0;
     grid_def = -1;
     grid_valid = 1'b0;
     grid_fire = 1'b0;
@@ -866,6 +901,24 @@ module fie_tb;
 
   task automatic fabric_reset(input int cycles);
     fabric_reset_start();
+    fabric_cycles(cycles);
+    fabric_reset_end();
+  endtask
+
+  // Reset the slave alone in the data phase of a bus transfer, while the master goes on
+  task automatic fabric_reset_alone(input int tag, input int cycles);
+    longint start;
+    start = cycle;
+    while (!(data_busy && data_phase.tag == 32'(tag))) begin
+      fabric_slot();
+      if (cycle - start > 5000) begin
+        fail($sformatf("bus transfer %0d did not reach its data phase", tag));
+        return;
+      end
+    end
+    fabric_rst_n = 1'b0;
+    $display("bench: fabric reset alone in the data phase of bus transfer %0d (address %h, slave selected %b) at cycle %0d", tag,
+             data_phase.addr, data_phase.sel, cycle);
     fabric_cycles(cycles);
     fabric_reset_end();
   endtask
@@ -1076,6 +1129,44 @@ module fie_tb;
     wait_forces("second reset");
     expect_errors();
 
+    // Reset with the grid link inside one brick and the particle link inside the next list
+    grid_gap_pct = 60;
+    send(DEF_SMALL + 5);
+    send(DEF_SMALL + 6);
+    send(DEF_SMALL + 7);
+    for (int wait_cycles = 0; wait_cycles < 20000; wait_cycles++) begin
+      if (grid_def >= 0 && part_def >= 0 && grid_beat > 400 && part_beat > 0 && grid_opened != sent_count)
+        break;
+      @(negedge core_clk);
+    end
+    if (!(grid_def >= 0 && part_def >= 0 && grid_opened != sent_count))
+      fail("the grid and particle links were not inside different bricks for the reset");
+    $display("bench: core reset with grid brick %0d at beat %0d and particle list %0d at beat %0d", grid_opened - 1, grid_beat,
+             sent_count - 1, part_beat);
+    core_reset(4);
+    grid_gap_pct = 0;
+    expect_ready_after_reset();
+    send(DEF_SMALL + 2);
+    send(DEF_SMALL + 3);
+    wait_forces("reset with the links on different bricks");
+    expect_errors();
+
+    // Commit new factors while the core is in reset, with a particle list waiting when the reset ends.
+    // The first brick after the reset must use them.
+    set_config(2);
+    core_reset_start();
+    write_config(3);
+    commit();
+    void'(new_epoch(4'b1000));
+    send(DEF_SMALL + 6);
+    core_cycles(2);
+    if (part_valid !== 1'b1)
+      fail("no particle beat waits at the port at the end of the core reset");
+    core_reset_end();
+    wait_commit();
+    wait_forces("commit during the core reset");
+    expect_errors();
+
     // Reset at each phase of a commit
     config_index = 1;
     for (int phase = 0; phase < phases; phase++) begin
@@ -1110,6 +1201,7 @@ module fie_tb;
   endtask
 
   task automatic test_fabric_reset();
+    int first_tag;
     int old_config;
     logic [3:0] previous_mask;
     set_config(1);
@@ -1166,6 +1258,49 @@ module fie_tb;
     end
     wait_forces("commit phases");
     expect_errors();
+
+    // Writes whose data phase the reset of the slave alone holds complete after it. The reset falls in
+    // the data phase of the first write, and the rest wait on the bus.
+    first_tag = ahb_push(1'b1, REG_SCALE_X, HTRANS_NONSEQ, 1'b1, 3'd2, {16'h0, config_scale(1, 0)}, 1'b0, 1'b0, '0, '0, 0);
+    void'(ahb_push(1'b1, REG_SCALE_Y, HTRANS_NONSEQ, 1'b1, 3'd2, {16'h0, config_scale(1, 1)}, 1'b0, 1'b0, '0, '0, 0));
+    void'(ahb_push(1'b1, REG_SCALE_Z, HTRANS_NONSEQ, 1'b1, 3'd2, {16'h0, config_scale(1, 2)}, 1'b0, 1'b0, '0, '0, 0));
+    void'(ahb_push(1'b1, REG_GEOMETRY, HTRANS_NONSEQ, 1'b1, 3'd2, {28'h0, config_shift(1)}, 1'b0, 1'b0, '0, '0, 0));
+    void'(ahb_push(1'b1, REG_COMMIT, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h1, 1'b0, 1'b0, '0, '0, 0));
+    fabric_reset_alone(first_tag, 4);
+    ahb_all_done();
+    expect_software_copy(1);
+    wait_commit();
+    void'(new_epoch(4'b0010));
+    send(DEF_SMALL + 1);
+    wait_forces("writes held by the fabric reset");
+
+    // Address phases that the bus takes while the slave alone is in reset: another slave's transfer
+    // ends during the reset, and the next transfer, to this slave, waits until the reset has ended
+    for (int kind = 0; kind < 3; kind++) begin
+      int other_tag;
+      int tag;
+      wait_lists_sent();
+      ahb_write(REG_SCALE_Y, 32'h0000_0777);
+      other_tag = ahb_push(1'b0, REG_SCALE_Z, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h0000_5A5A, 1'b0, 1'b0, '0, '0, 2);
+      case (kind)
+        0: tag = ahb_push(1'b1, REG_COMMIT, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h1, 1'b0, 1'b0, '0, '0, 0);
+        1: tag = ahb_push(1'b1, REG_SCALE_Y, HTRANS_NONSEQ, 1'b0, 3'd2, '0, 1'b0, 1'b1, 32'h0000_1000, '1, 0);
+        default: tag = ahb_push(1'b1, REG_STATUS, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h0, 1'b1, 1'b0, '0, '0, 0);
+      endcase
+      address_reset_cycle = -1;
+      fabric_reset_alone(other_tag, 6);
+      ahb_wait(tag);
+      if (address_reset_cycle < 0)
+        fail($sformatf("the address phase of bus transfer %0d was not taken during the fabric reset", tag));
+      if (kind == 0) begin
+        // The commit takes the software copy that the reset left, so the core returns to the reset values
+        wait_commit();
+        void'(new_epoch(4'b0001));
+        send(DEF_SMALL + 2);
+        wait_forces("commit taken during the fabric reset");
+      end
+    end
+    ahb_all_done();
     expect_idle_status();
   endtask
 
@@ -1225,6 +1360,11 @@ module fie_tb;
     send(DEF_BINS);
     set_config(1);
     send(DEF_BINS + 1);
+
+    // Clustered bins with points covered an odd number of times
+    send(DEF_CLUSTER);
+    set_config(2);
+    send(DEF_CLUSTER + 1);
     wait_forces("bins");
     expect_errors();
     expect_idle_status();
@@ -1237,6 +1377,7 @@ module fie_tb;
     send(DEF_LONG);
     send(DEF_OVERFLOW);
     send(DEF_ORDER);
+    send(DEF_REORDER);
     send(DEF_EMPTY);
     send(DEF_RANGE);
     send(DEF_EMPTY);

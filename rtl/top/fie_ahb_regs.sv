@@ -40,12 +40,14 @@ module fie_ahb_regs (
   logic        bad_offset;
   logic        bad_access;
 
-  logic        write_phase_q;
-  logic        read_phase_q;
+  logic        phase_valid_q;
+  logic        phase_write_q;
+  logic        phase_bad_q;
   logic [2:0]  index_q;
   logic        hreadyout_q;
   logic        hresp_q;
-  logic        data_phase;
+  logic        write_fire;
+  logic        read_fire;
 
   logic [15:0] software_scale_x_q;
   logic [15:0] software_scale_y_q;
@@ -62,6 +64,7 @@ module fie_ahb_regs (
   logic        commit_pending;
   logic [31:0] read_value;
 
+  logic        phase_clk;
   logic        bus_clk;
   logic        software_clk;
   logic        committed_clk;
@@ -73,36 +76,50 @@ module fie_ahb_regs (
   assign bad_offset = (ahb_haddr[11:5] != 7'd0) || (ahb_haddr[1:0] != 2'd0);
   assign bad_access = bad_offset || (ahb_hsize != SIZE_WORD) || (ahb_hwrite && (index >= STATUS));
 
+  // Hold the data phase through the fabric reset
+  // The bus takes an address phase whenever ahb_hready is high, even while this slave is in reset,
+  // so these registers have no reset and load on every edge that ends a data phase. The transfer
+  // then waits behind the low ahb_hreadyout and completes once the reset has ended.
+  fie_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (ahb_hready && (address_phase || phase_valid_q || !rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_valid_q <= address_phase;
+    phase_write_q <= ahb_hwrite;
+    phase_bad_q <= bad_access;
+    index_q <= index;
+  end
+
   // Answer OKAY without wait states and ERROR in two cycles. Take an address phase in the
   // first cycle after reset too, because the bus can offer one there.
-  assign data_phase = write_phase_q || read_phase_q || !hreadyout_q || hresp_q;
-
   fie_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (address_phase || data_phase || !rst_n),
+    .enable      (address_phase || !hreadyout_q || hresp_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bus_clk)
   );
 
   always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
-      write_phase_q <= 1'b0;
-      read_phase_q <= 1'b0;
-      index_q <= 3'd0;
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
     end else if (!hreadyout_q && hresp_q) begin
-      write_phase_q <= 1'b0;
-      read_phase_q <= 1'b0;
       hreadyout_q <= 1'b1;
+    end else if (!hreadyout_q && phase_valid_q && phase_bad_q) begin
+      hresp_q <= 1'b1;
     end else begin
-      write_phase_q <= address_phase && !bad_access && ahb_hwrite;
-      read_phase_q <= address_phase && !bad_access && !ahb_hwrite;
-      index_q <= index;
       hreadyout_q <= !(address_phase && bad_access);
       hresp_q <= address_phase && bad_access;
     end
   end
+
+  // Act on a transfer in the cycle that ends its data phase
+  assign write_fire = phase_valid_q && phase_write_q && !phase_bad_q && hreadyout_q;
+  assign read_fire = phase_valid_q && !phase_write_q && !phase_bad_q && hreadyout_q;
 
   assign hreadyout_reg = hreadyout_q;
   assign ahb_hresp = hresp_q;
@@ -110,7 +127,7 @@ module fie_ahb_regs (
   // Software copy
   fie_clock_gate u_software_gate (
     .clk         (clk),
-    .enable      ((write_phase_q && (index_q <= GEOMETRY)) || !rst_n),
+    .enable      ((write_fire && (index_q <= GEOMETRY)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (software_clk)
   );
@@ -132,7 +149,7 @@ module fie_ahb_regs (
   end
 
   // Apply a commit only while no transfer to the core is running
-  assign commit_write = write_phase_q && (index_q == COMMIT) && ahb_hwdata[0];
+  assign commit_write = write_fire && (index_q == COMMIT) && ahb_hwdata[0];
   assign commit_waiting = commit_write || commit_wait_q;
   assign apply = commit_waiting && !transfer_busy;
 
@@ -198,6 +215,6 @@ module fie_ahb_regs (
     endcase
   end
 
-  assign ahb_hrdata = read_phase_q ? read_value : 32'd0;
+  assign ahb_hrdata = read_fire ? read_value : 32'd0;
 
 endmodule
