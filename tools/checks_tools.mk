@@ -51,6 +51,9 @@ endef
 # The kit's cell models run without their timing blocks.
 SCAN_SIMULATE := $(SIMULATE) -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
+# Testbench runs on RTL, with assertions
+BENCH_SIMULATE := $(SIMULATE) --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
 # Four-state RTL run after resets. Assertions are left out because the
 # resets that disable them are still unknown at the first edges, which this
 # run starts from; the testbench runs check them.
