@@ -15,7 +15,7 @@ KIT_LEFS := $(TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_22012
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODEL := sim/fakeram_256x64.v
 
-.PHONY: ci signoff signoff-pipe signoff-top flat-timing-signed signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
+.PHONY: ci bench-lanes signoff signoff-pipe signoff-top flat-timing-signed signoff-ci equiv-pipe early-pipe early-top synth-top-placed-pipe early-top-placed-pipe floorplan-pipe floorplan-top floorplan-pipe-routed \
   floorplan-top-routed scan-pipe scan-top scan-pipe-routed scan-top-routed xcheck \
   test-grade test-floorplan test-scan test-xcheck netlist-pipe netlist-top
 
@@ -125,6 +125,26 @@ xcheck:
 	  --out $(CHECKS_DIR)/xcheck_pipe
 	$(PYTHON) scripts/four_state.py --config tests/cases/four_state_top.toml --simulate "$(XCHECK_SIMULATE)" \
 	  --out $(CHECKS_DIR)/xcheck_top
+
+# Testbench runs at another LANES, on a copy of the package with cases written
+# for it, since the plan admits one to three lanes and the build uses one
+BENCH_LANES ?= 2
+BENCH_LANES_TESTS ?= bins workload
+BENCH_LANES_DIR = $(CHECKS_DIR)/lanes$(BENCH_LANES)
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
+  assert d['files'][0] == 'rtl/common/fie_pkg.sv'; print(' '.join(d['files'][1:] + ['sim/kit_cells.v', '$(SRAM_MODEL)'] + d['bench']['files']))")
+
+bench-lanes:
+	@mkdir -p $(BENCH_LANES_DIR)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(BENCH_LANES);/' rtl/common/fie_pkg.sv > $(BENCH_LANES_DIR)/fie_pkg.sv
+	grep -q 'localparam int LANES = $(BENCH_LANES);' $(BENCH_LANES_DIR)/fie_pkg.sv
+	$(PYTHON) model/gen_cases.py --package $(BENCH_LANES_DIR)/fie_pkg.sv --out $(BENCH_LANES_DIR)/cases > $(BENCH_LANES_DIR)/cases.log
+	@$(foreach test,$(BENCH_LANES_TESTS),\
+	  echo "Testbench run $(test) at LANES $(BENCH_LANES)"; \
+	  $(BENCH_SIMULATE) $(BENCH_LANES_DIR)/fie_pkg.sv $(BENCH_FILES) --top fie_tb +test=$(test) +seed=5 \
+	    +cases=$(BENCH_LANES_DIR)/cases > $(BENCH_LANES_DIR)/$(test).log 2>&1; status=$$?; \
+	  grep -h "^FIGURE\|^BENCH\|ERROR\|rror:" $(BENCH_LANES_DIR)/$(test).log | head -20; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_LANES_DIR)/$(test).log &&) true
 
 # Tests of the project's own scripts
 test-grade:
