@@ -3,7 +3,8 @@ Starling-FIE design review
 
 Before design work, concrete cases were worked through the plan to break it,
 and the table lists each fault found with its failing case, the fix made to
-the plan and the test or run that covers it.
+the plan and the test or run that covers it. A second review of the plan after
+RTL freeze added R12 to R14.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,41 @@ the plan and the test or run that covers it.
        chosen to come nearest the estimate, and the count is reported
        against it.
      - Synthesis report, and the size row of the README.
+   * - R12
+     - A core reset alone falls while the grid link is inside brick 7 and the
+       particle link inside list 6. Senders that resume after the reset make
+       the tail of brick 7 the first brick and the tail of list 6 the first
+       list, and every later brick pairs with the wrong list. Only one
+       short-brick count shows it.
+     - serious
+     - The interface requires both senders to take the core reset, drop the
+       brick or list in progress, and start again at the first beat of a
+       brick and of its list.
+     - Testbench run "core_reset", with the two links inside different bricks
+       at the reset.
+   * - R13
+     - Only the fabric reset is asserted while another slave ends a transfer,
+       so ``ahb_hready`` is high and the bus takes a write to ``COMMIT``. The
+       slave in reset keeps no record of it and answers OKAY after the reset,
+       and the commit is lost. A write whose data phase is open when the reset
+       falls is lost the same way.
+     - serious
+     - The slave's data phase registers have no reset. The transfer waits
+       behind the low ``ahb_hreadyout`` and completes after the reset.
+       ``ahb_hready`` must be high at one edge of the first fabric reset, so
+       that the slave learns at power-up that no data phase is open.
+     - Testbench run "fabric_reset", with writes, a commit, a read and an
+       ERROR held by a reset of the slave alone. Four-state run of the top.
+   * - R14
+     - At two lanes, one slot of a pass of eight a cell east of the other
+       seven gives rows of points covered 7, 8, 8, 8 and 1 times. A point
+       whose pairs would start in the second lane waits a cycle to stay within
+       the 11-cycle bound, and a lane idles. Random positions give such counts
+       often enough that the workload reads 8.041 cycles a particle at two
+       lanes and 5.504 at three, 8.04 and 8.26 against the goal of 8.0.
+     - minor
+     - No change to the build, which uses one lane, where no lane waits. A
+       build at more lanes would need the sweep to split a point's pairs
+       over two rows.
+     - Testbench run "bins" with clustered bins, and ``make bench-lanes`` at
+       two and three lanes on a copy of the package.

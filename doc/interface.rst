@@ -9,8 +9,8 @@ and registers of ``starling_fie`` and at the ports of the hardened partition
 ``fie_pipe``, fully enough to verify the block from.
 
 All links move one beat in every ``core_clk`` cycle in which valid and ready
-are both high at the rising edge. A sender never withdraws a beat once valid
-is high. Bit 0 is the least significant bit, and fixed-point values are two's
+are both high at the rising edge. Outside a core reset, a sender never
+withdraws a beat once valid is high. Bit 0 is the least significant bit, and fixed-point values are two's
 complement unless stated otherwise.
 
 Top-level ports
@@ -289,6 +289,10 @@ different tiles may be interleaved in any way.
 
 Dropped records get no index and no force record. The drop decision is taken
 in arrival order, so the outcome does not depend on the timing of the link.
+Indices count accepted records only, so a sender that matches force records
+to its own records applies the same rules to its list. For example, records
+of one tile with ``cz`` of 5, 2, 3 and 6 keep the first and the last, as
+indices 0 and 1, and the order counter counts two.
 
 Force link
 ----------
@@ -312,9 +316,10 @@ rate.
 AHB-Lite slave
 --------------
 
-The slave decodes 12 address bits, takes only 32-bit transfers, and never
-inserts a wait state on an OKAY response. ``ahb_hreadyout`` is low while the
-fabric domain is in reset.
+The slave decodes 12 address bits, takes only 32-bit transfers, and inserts
+no wait state on an OKAY response except to a transfer that the fabric reset
+holds (see `Resets`_). ``ahb_hreadyout`` is low while the fabric domain is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -407,15 +412,35 @@ already uses the committed copy. The fabric domain keeps its registers. A core r
 ``STATUS`` and the counters give the values of the last snapshot until a new
 one arrives.
 
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low, so the bus master
-must share the fabric reset, as AHB-Lite masters normally do. The software and
-committed copies return to their reset values and a pending commit is lost.
+The grid and particle senders must take the core reset too. Each drops the
+brick or list in progress when ``core_rst_n`` falls, and after the reset
+starts with the first beat of a brick and the first beat of its particle
+list. Bricks and lists pair only by their order after the reset, and the
+block cannot tell a resumed brick from a new one, so a sender that resumed
+in mid-brick would pair every later brick with the wrong list.
+
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low. The bus can still
+give the slave an address phase while ``ahb_hready`` is high, for example when
+a master outside the reset ends a transfer to another slave. Such a transfer,
+and one whose data phase is open when the reset falls, waits with
+``ahb_hreadyout`` low and completes after the reset as it would have without
+it. A write then changes the registers that the reset has cleared, a read
+returns their values after the reset, and a transfer that gets ERROR gets it
+after the reset. Because the slave keeps its data phase through the reset, it
+learns at power-up that no data phase is open only at a rising edge with
+``ahb_hready`` high. ``ahb_hready`` must therefore be high at one rising edge
+of ``fabric_clk`` or more during the first fabric reset, as an AHB-Lite
+interconnect's default slave gives while the masters are in reset.
+
+The fabric reset returns the software and committed copies to their reset
+values, and a pending commit is lost.
 The core keeps its copy and goes on working. A pull in progress when the
 fabric reset falls is completed after it ends and gives the reset values;
 otherwise the core does not pull again until the next commit.
 
 After either reset ends, the first cycle in which a ready output is high is a
-normal transfer. A transfer offered while a ready is low waits.
+normal transfer. Apart from the grid and particle senders after a core reset,
+a transfer offered while a ready is low waits.
 
 Pipe partition ports
 --------------------

@@ -60,7 +60,10 @@ Two rules make a reset safe. The ready outputs of a domain are
 gated in their output stage by the asynchronously asserted reset, so no port
 accepts a transfer from the moment its reset falls. This gate is counted in
 the port budget. While a reset is asserted, the enable of each clock gate is
-forced on, so no register bank misses the reset behind a closed gate.
+forced on, so no register bank misses the reset behind a closed gate. The
+AHB-Lite slave's data phase registers have no reset. The bus can take an
+address phase to the slave during a fabric reset, so these registers keep
+the transfer until the reset ends and it completes.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``fie_sram_256x64``, ``fie_clock_gate`` and ``fie_sync``.
@@ -121,7 +124,8 @@ force merger            ``fie_force_merge``       Takes the four pipes round-rob
 AHB-Lite slave          ``fie_ahb_regs``          The ``fabric_clk`` register file with the scale factors,
                                                   geometry, commit, status and sticky error counters.
                                                   Writes change a software copy, a commit moves it to a
-                                                  committed copy, and the bus never waits.
+                                                  committed copy, and the bus waits only for a transfer
+                                                  that a fabric reset holds.
 configuration crossing  ``fie_cfg_cdc``           A four-phase request and acknowledge through
                                                   ``fie_sync``. The core pulls the committed copy after
                                                   its reset and after each commit. A pull cut by either
@@ -206,8 +210,13 @@ issue, and it can be held for at most ``11 - LANE_DEPTH`` cycles. In those
 ``12 - LANE_DEPTH`` issue cycles its lanes can issue
 ``LANES * (12 - LANE_DEPTH)`` pairs, which is why a pass holds at most that
 many slots (8 at two lanes). Even a point covered by all slots of the pass has
-then issued its pairs in time. A slot retires 12 cycles after the read of its
-last point, so retirement needs no count of pairs in flight. A repeater stage
+then issued its pairs in time. The sweep places a word's pairs behind those
+still queued, and reads the word only if its last pair then issues within the
+hold limit. With more than one lane, a point whose pairs would start in the
+last lane of a row can therefore wait a cycle and leave a lane idle, where
+slots of a pass cover points an odd number of times. A slot retires 12 cycles
+after the read of its last point, so retirement needs no count of pairs in
+flight. A repeater stage
 added later raises ``LANE_DEPTH`` and shrinks the pass, and nothing else
 changes. RTL assertions in ``fie_sweep`` and ``fie_slots`` check the bound
 from the read on each pair.
@@ -227,6 +236,12 @@ that density the grid link does not limit the rate at any ``LANES`` (see
 design density, spread evenly over the tiles and z-planes and at random
 positions in their cells. It reports ``cycles_per_particle`` and ``lanes``,
 and ``cycles_per_particle * lanes / 2`` must be at most 8.0.
+
+The build uses one lane, where no lane waits for the reason above. On a copy
+of the package at two and three lanes (``make bench-lanes``), the workload
+reads 8.041 and 5.504 cycles a particle, which is 8.04 and 8.26 against the
+goal of 8.0, because random positions give odd cover counts. A build at more
+lanes would need the sweep to split a point's pairs over two rows.
 
 Floorplan
 ---------
@@ -340,15 +355,18 @@ path                  item                                                      
 ``grid_ready`` out    clock to output of the ready flop                                 52
 ``grid_ready`` out    reset gate (``AND2x2``)                                           28
 ``grid_ready`` out    output buffer (``BUFx4``) into 10 fF                              46
-``grid_ready`` out    left for the clock latency at the flop and the wire to the pin    166
+``grid_ready`` out    left for the flop's clock skew and the wire to the pin             166
 ====================  ================================================================  ===
 
-Note that the clock latency at the ready flop counts against the output path.
-The north-edge flops are far from the ``core_clk`` pin at the south end, so
-the clock tree must reach them with less than about 160 ps of insertion
-delay. The input flops see the same latency as a hold requirement, because the
-minimum input delay is zero. Their hold padding fits in the 276 ps that the
-input path leaves.
+The port delays count from the mean clock arrival at the block's registers,
+so the chip's clock tree balances the ``core_clk`` pin against that insertion
+delay, as for any hardened block (*Starling-FIE integration notes*, Clocks
+and resets). What counts against the output path is how much later than the
+mean the ready flop is clocked. The north-edge flops are far from the
+``core_clk`` pin at the south end, so the tree must not reach them late. The
+input flops see the same skew as a hold requirement, because the minimum
+input delay is zero. Their hold padding fits in the 276 ps that the input path
+leaves.
 
 Grid store
 ~~~~~~~~~~
