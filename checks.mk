@@ -139,12 +139,15 @@ bench-lanes:
 	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(BENCH_LANES);/' rtl/common/fie_pkg.sv > $(BENCH_LANES_DIR)/fie_pkg.sv
 	grep -q 'localparam int LANES = $(BENCH_LANES);' $(BENCH_LANES_DIR)/fie_pkg.sv
 	$(PYTHON) model/gen_cases.py --package $(BENCH_LANES_DIR)/fie_pkg.sv --out $(BENCH_LANES_DIR)/cases > $(BENCH_LANES_DIR)/cases.log
-	@$(foreach test,$(BENCH_LANES_TESTS),\
-	  echo "Testbench run $(test) at LANES $(BENCH_LANES)"; \
-	  $(BENCH_SIMULATE) $(BENCH_LANES_DIR)/fie_pkg.sv $(BENCH_FILES) --top fie_tb +test=$(test) +seed=5 \
-	    +cases=$(BENCH_LANES_DIR)/cases > $(BENCH_LANES_DIR)/$(test).log 2>&1; status=$$?; \
-	  grep -h "^FIGURE\|^BENCH\|ERROR\|rror:" $(BENCH_LANES_DIR)/$(test).log | head -20; \
-	  test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_LANES_DIR)/$(test).log &&) true
+	@failed=""; for test in $(BENCH_LANES_TESTS); do \
+	  echo "Testbench run $$test at LANES $(BENCH_LANES)"; \
+	  $(BENCH_SIMULATE) $(BENCH_LANES_DIR)/fie_pkg.sv $(BENCH_FILES) --top fie_tb +test=$$test +seed=5 \
+	    +cases=$(BENCH_LANES_DIR)/cases > $(BENCH_LANES_DIR)/$$test.log 2>&1; status=$$?; \
+	  grep -h "^FIGURE\|^BENCH\|ERROR\|rror:" $(BENCH_LANES_DIR)/$$test.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(BENCH_LANES_DIR)/$$test.log; then failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-lanes: LANES $(BENCH_LANES) failed:$$failed"; exit 1; fi; \
+	echo "bench-lanes: LANES $(BENCH_LANES) passed"
 
 # Tests of the project's own scripts
 test-grade:

@@ -1078,6 +1078,9 @@ module fie_tb;
              sent_done_cycle[0], sent_done_cycle[WORK_BRICKS-1], particles);
     $display("FIGURE cycles_per_particle %.3f", rate);
     $display("FIGURE lanes %0d", LANES);
+    if (rate * real'(LANES) / 2.0 > 8.0)
+      fail($sformatf("cycles_per_particle %.3f at %0d lanes gives %.3f at the two-lane scale, above the goal of 8.0", rate, LANES,
+                     rate * real'(LANES) / 2.0));
     expect_errors();
     expect_idle_status();
   endtask
