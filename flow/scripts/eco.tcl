@@ -114,6 +114,18 @@ set_dont_use $slower
 repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
 unset_dont_use $slower
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Mend slew again, since hold buffers drive output ports and long nets too
+# (run 18: an SLVT BUFx2 hold buffer at force_data[114] gave 100 ps at sign-off),
+# then mend any hold that the resizing took back, with SLVT cells as above
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+set_dont_use $slower
+repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+unset_dont_use $slower
+set_dont_use $::env(DONT_USE_CELLS)
+report_check_types -max_slew -max_capacitance -violators
 slack_line "repaired, changed nets estimated"
 
 # Legalize the new and resized cells only: hold every other cell in place
