@@ -164,12 +164,12 @@ RTL freeze added R12 to R14.
      - At two lanes, one slot of a pass of eight a cell east of the other
        seven gives rows of points covered 7, 8, 8, 8 and 1 times. A point
        whose pairs would start in the second lane waits a cycle to stay within
-       the 11-cycle bound, and a lane idles. Random positions give such counts
-       often enough that the workload reads 8.041 cycles a particle at two
-       lanes and 5.504 at three, 8.04 and 8.26 against the goal of 8.0.
+       the 11-cycle bound, and a lane idles. The workload reads 8.041 cycles
+       a particle at two lanes and 5.504 at three, 8.04 and 8.26 against the
+       goal of 8.0.
      - minor
      - No change to the build, which uses one lane, where no lane waits. A
-       build at more lanes would need the sweep to split a point's pairs
-       over two rows.
+       build at more lanes would need the sweep to fill the idle lane. The
+       workload run checks the goal and fails at two and three lanes.
      - Testbench run "bins" with clustered bins, and ``make bench-lanes`` at
        two and three lanes on a copy of the package.

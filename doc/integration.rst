@@ -70,11 +70,27 @@ Clocks and resets
      - reaches the flops directly while ``test_mode`` is high
 
 The constraints take 27 ps of setup and 10 ps of hold uncertainty on each
-clock. You can assert and release either reset at any time, because the
-release is synchronized inside the block. Hold a reset low for at least two
-rising edges of its clock with the clock running. The reset passes one
-register before it reaches the synchronously reset flops, which take it on
-the next edge.
+clock. The port budgets count from the mean clock arrival at the block's
+registers, about 461 ps after the ``core_clk`` pin at SS (final report of the
+layout that run 21 signed off). Balance the chip's clock tree against that
+insertion delay, so that the registers of the convolution unit and of the
+particle and force links are clocked with the block's registers.
+
+You can assert and release either reset at any time, because the release is
+synchronized inside the block. Hold a reset low for at least four rising
+edges of its clock with the clock running. The reset passes one register
+before it reaches the synchronously reset flops, which take it on the next
+edge.
+
+Reset the grid and particle senders with ``core_rst_n``. After a core reset
+each must start with the first beat of a brick and of its particle list,
+because the block pairs bricks and lists by their order after the reset.
+
+The AHB-Lite slave keeps a transfer that the bus gives it during a fabric
+reset and completes it after the reset. At power-up it needs ``ahb_hready``
+high at one rising edge of ``fabric_clk`` while ``fabric_rst_n`` is low, which
+the default slave of an AHB-Lite interconnect gives while the masters are in
+reset.
 
 Ports
 -----

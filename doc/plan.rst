@@ -240,8 +240,8 @@ and ``cycles_per_particle * lanes / 2`` must be at most 8.0.
 The build uses one lane, where no lane waits for the reason above. On a copy
 of the package at two and three lanes (``make bench-lanes``), the workload
 reads 8.041 and 5.504 cycles a particle, which is 8.04 and 8.26 against the
-goal of 8.0, because random positions give odd cover counts. A build at more
-lanes would need the sweep to split a point's pairs over two rows.
+goal of 8.0, and the run fails there. A build at more lanes would need the
+sweep to fill the lane that a waiting point leaves idle.
 
 Floorplan
 ---------

@@ -47,3 +47,11 @@ One change to ``rtl/`` followed the first synthesis, and a report asked for it:
   The change touches assertions only; synthesis gave the same cell count.
 
 None of runs 12 and 13 called for an RTL change.
+
+One change to ``rtl/`` followed the freeze, for review finding R13
+(``runs/011_second_review.rst``):
+
+- Commit 6fbfc32: the AHB-Lite slave's data phase registers leave the fabric
+  reset, so that a transfer that the bus gives the slave during a fabric reset
+  completes after it. The change touches ``fie_ahb_regs`` only. The pipe and
+  both routed outlines are unchanged.

@@ -150,6 +150,66 @@ otherwise; area is the standard-cell area without the SRAMs.
      - n/a
      - 0
      - 4,747
+   * - 16
+     - fie_pipe
+     - ddcbfc1
+     - sign-off, PASS
+     - +22.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 6,555
+   * - 17
+     - fie_pipe
+     - 1e796e8
+     - sign-off, PASS
+     - +22.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 6,555
+   * - 18
+     - starling_fie
+     - 1e796e8
+     - sign-off, FAIL (slew on 3 pins), stopped after bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - 19
+     - starling_fie
+     - fa315c1
+     - parasitics, electrical and slack
+     - +29.2
+     - 0
+     - +5.9
+     - n/a
+     - not run
+     - n/a
+   * - 20
+     - fie_pipe
+     - fa315c1
+     - sign-off, PASS (``make signoff``)
+     - +22.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 6,555
+   * - 21
+     - starling_fie
+     - fa315c1
+     - sign-off, PASS (``make signoff``)
+     - +29.2
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 4,884
 
 Records
 -------
@@ -170,3 +230,5 @@ Records
   and via stacks, and the sign-off of both levels.
 - ``010_rtl_freeze.rst``: the RTL freeze, with the commit, cell counts and
   outlines.
+- ``011_second_review.rst``: the second review's cases and their tests, the
+  AHB-Lite slave's change, and a clean rebuild and sign-off of both levels.

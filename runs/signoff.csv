@@ -15,17 +15,17 @@ fie_pipe,timed_endpoints,59468
 fie_pipe,wire_length_um,200797
 starling_fie,bench_cycles_per_particle,16
 starling_fie,bench_lanes,1
-starling_fie,cell_area_um2,4747.13
+starling_fie,cell_area_um2,4884.4
 starling_fie,core_area_um2,114810
 starling_fie,cycles_per_particle_two_lanes,8
 starling_fie,die_area_um2,117819
 starling_fie,excepted_endpoints,1096
 starling_fie,exceptions,15
-starling_fie,hold_slack_ns,0.002184
+starling_fie,hold_slack_ns,0.005886
 starling_fie,max_delays_ns,12.909
 starling_fie,period_ns,0.909
-starling_fie,power_mw,267.989
-starling_fie,setup_slack_ns,0.036789
-starling_fie,synth_cells,15535
-starling_fie,timed_endpoints,48176
-starling_fie,wire_length_um,477862
+starling_fie,power_mw,268.183
+starling_fie,setup_slack_ns,0.029238
+starling_fie,synth_cells,15561
+starling_fie,timed_endpoints,48188
+starling_fie,wire_length_um,480435
