@@ -161,7 +161,11 @@ Mutants that survive (each level's run draws its own):
   (``fie_grid_store.sv:104``) changes only the order in which the arbiter
   serves the plane readers, and the gate enable term ``free != 0`` stuck at 1
   (``fie_grid_store.sv:162``) only clocks registers that hold their value. The
-  history gate term inverted (``fie_plane_ring.sv:147``), the column bound of
-  one point inverted in ``u_pipe2``'s word cover (``fie_sweep.sv:311``) and
-  the table age condition stuck at 0 (``fie_sweep.sv:675``) were not analysed;
-  no test catches them.
+  history gate term inverted (``fie_plane_ring.sv:147``) freezes
+  ``history_valid``, which feeds only the two history gates and the lane's
+  assertion, and the history data then go on shifting while idle. The column
+  bound of one point inverted in ``u_pipe2``'s word cover
+  (``fie_sweep.sv:311``) and the table age condition stuck at 0
+  (``fie_sweep.sv:675``) were not analysed; no test catches them. Removing the
+  age shift altogether in the RTL fails every run, so the mutant touches a
+  narrower part of that logic.
