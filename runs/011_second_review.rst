@@ -170,5 +170,4 @@ Mutants that survive (each level's run draws its own):
   age shift altogether in the RTL fails every run, so the mutant touches a
   narrower part of that logic. A trial set of eight bricks with one particle
   a bin, at every cell of every tile, passed and caught none of these (a
-  ``bench,mutants`` run on each level), so it was not kept; the column bound
-  mutant then lies in a slot that a pass of one particle does not use.
+  ``bench,mutants`` run on each level), so it was not kept.
