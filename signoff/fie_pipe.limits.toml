@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift_fresh", "shift_aged"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at RTL freeze: the routed pipe at 54% utilization, 126.684 x 132.570 um
+[[goal]]
+figure = "die_area_um2"
+max = 16800.0
