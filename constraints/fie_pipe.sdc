@@ -33,12 +33,10 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Scan enable by mode
+# Functional operation runs with scan shift off. The shift modes leave scan_en free and time it
+# below, since the tester changes it between shift and capture at the shift clock.
 if {$fie_mode in {func_fresh func_aged}} {
-  # Functional operation runs with scan shift off.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$fie_shift} {
-  # Shift holds every scan flop on its scan input and every clock gate open.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -102,8 +100,8 @@ set_input_delay {*}$core_outside -max $half [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max $half [get_ports {scan_out[*]}]
 
-# Scan enable, free only in the flow
-if {$fie_mode eq "flow"} {
+# Scan enable, free in shift and in the flow
+if {$fie_mode ni {func_fresh func_aged}} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max $half [get_ports scan_en]
 }

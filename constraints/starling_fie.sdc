@@ -47,8 +47,6 @@ if {$fie_mode in {func_fresh func_aged}} {
   # whose budgets leave no room for a port delay, and the shift modes time it.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$fie_shift} {
-  # Shift holds every scan flop on its scan input and every clock gate open.
-  set_case_analysis 1 [get_ports scan_en]
   # The tester drives the resets directly around their synchronizers while shifting.
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -108,8 +106,17 @@ set_input_delay {*}$core_outside -max $core_rest $core_scan_in
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$core_outside -max $core_rest $core_scan_out
 
-# Scan enable, free only in the flow
-if {$fie_mode eq "flow"} {
+# Scan enable
+# The tester changes scan_en between shift and capture at the shift clock, so the shift modes time it
+# like the scan pins, and the functional modes hold it at 0.
+if {$fie_shift} {
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
+  # Both shift clocks run at 10 ns from the tester, so scan_en must also settle at the fabric_clk
+  # registers and clock gates within one shift cycle. This bound replaces the one-core-cycle crossing
+  # bound below, which is meant for data between the running clocks.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk] $core_period
+} elseif {$fie_mode eq "flow"} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
   # scan_en is static while the fabric clock runs at speed, and the shift modes time it into the
