@@ -18,6 +18,11 @@ TIME_SCALE_PS = {"1ps": 1.0, "1ns": 1000.0}
 OCV_FLOOR_PCT = 5.0
 TYPICAL_VIEW_FLOOR_PCT = 10.0
 
+# Long-life grade: the least aging factor, and the layers that each level's
+# clock trunk may use
+AGING_FLOOR = 1.06
+TRUNK_LAYERS = {"starling_fie": {"M6", "M7"}, "fie_pipe": {"M5", "M6"}}
+
 
 def say(text):
     print(f"grade: {text}", flush=True)
@@ -105,10 +110,14 @@ def check(grade, libraries, layers, limits):
         if degrees != {setup["temperature_c"]}:
             refusals.append(f"setup corner {setup['corner']} is at {sorted(degrees)} C in the kit, not {setup['temperature_c']} C")
 
-    # Hold corners
+    # Hold corners: the fastest and the slowest at least
+    fastest = min(means, key=means.get)
     for corner in grade["hold"]["corners"]:
         if corner not in corners:
             refusals.append(f"hold corner {corner} is none of the kit's corners {corners}")
+    for corner in sorted({fastest, slowest}):
+        if corner not in grade["hold"]["corners"]:
+            refusals.append(f"hold corners {grade['hold']['corners']} leave out the kit's corner {corner}")
 
     # Transitions
     bounded = [library for library in libraries if library.transition_ps is not None]
@@ -149,8 +158,8 @@ def check(grade, libraries, layers, limits):
         refusals.append(f"derate {derate['ocv_pct']}% is below {OCV_FLOOR_PCT:g}%")
     if derate["typical_view_pct"] < max(TYPICAL_VIEW_FLOOR_PCT, derate["ocv_pct"]):
         refusals.append(f"typical-view derate {derate['typical_view_pct']}% is below {max(TYPICAL_VIEW_FLOOR_PCT, derate['ocv_pct']):g}%")
-    if derate["aging_late"] < 1:
-        refusals.append(f"aging factor {derate['aging_late']} is below 1")
+    if derate["aging_late"] < AGING_FLOOR:
+        refusals.append(f"aging factor {derate['aging_late']} is below {AGING_FLOOR:g}")
     for cell in derate["typical_view_cells"]:
         views = {library.corner or "typical" for library in libraries if cell in library.cells}
         if not views:
@@ -158,7 +167,14 @@ def check(grade, libraries, layers, limits):
         elif views != {"typical"}:
             say(f"{cell} has views {sorted(views)}, and is still derated as a typical view")
 
-    # Clock trunk layers
+    # Clock trunk layers: each level's own, or fewer of them
+    for level, allowed in TRUNK_LAYERS.items():
+        names = grade["trunk"].get(level, [])
+        if not names:
+            refusals.append(f"no trunk layers are given for {level}")
+        for name in names:
+            if name not in allowed:
+                refusals.append(f"trunk layer {name} of {level} is outside its layers {'-'.join(sorted(allowed))}")
     for level, names in grade["trunk"].items():
         if level not in limits:
             refusals.append(f"trunk layers are given for {level}, which has no limits file")

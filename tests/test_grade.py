@@ -17,9 +17,18 @@ LOOSE_MESSAGES = [
     "fanout limit 32 is above the specification's 20",
     "derate 4% is below 5%",
     "typical-view derate 8% is below 10%",
-    "aging factor 0.98 is below 1",
+    "aging factor 0.98 is below 1.06",
     "trunk layer M10 of starling_fie is not a routing layer",
     "trunk layer M7 of fie_pipe is above the level's top routing layer M6",
+]
+
+# A request that stays inside the kit but gives up aging, the slow hold corner
+# and the trunk's own layers
+WIDE_MESSAGES = [
+    "aging factor 1.0 is below 1.06",
+    "hold corners ['FF'] leave out the kit's corner SS",
+    "trunk layer M2 of starling_fie is outside its layers M6-M7",
+    "trunk layer M4 of fie_pipe is outside its layers M5-M6",
 ]
 
 REAL_LINES = {
@@ -55,6 +64,18 @@ def main():
         if loose_out.exists() and any(loose_out.iterdir()):
             failures.append("the refused run wrote files")
         print(f"test_grade: loose request exit {result.returncode}, {result.stderr.count('REFUSED')} refusals", flush=True)
+
+        # Expect the wide request to be refused too
+        wide_out = Path(scratch) / "wide"
+        result = run(ROOT / "tests" / "cases" / "grade_wide.toml", wide_out)
+        if result.returncode == 0:
+            failures.append("the wide request was accepted")
+        for message in WIDE_MESSAGES:
+            if message not in result.stderr:
+                failures.append(f"no refusal reading '{message}'")
+        if wide_out.exists() and any(wide_out.iterdir()):
+            failures.append("the refused wide run wrote files")
+        print(f"test_grade: wide request exit {result.returncode}, {result.stderr.count('REFUSED')} refusals", flush=True)
 
         # Expect the committed request to pass and give the grade's values
         real_out = Path(scratch) / "real"
