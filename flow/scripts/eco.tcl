@@ -125,6 +125,24 @@ set_dont_use $slower
 repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
 unset_dont_use $slower
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Widen hold on the scan inputs, where it costs no setup, since the shift
+# paths from one scan flop to the next are timed at 10 ns. Leave the ports
+# out: at the grid inputs each ps of hold at FF costs about 1.7 ps of setup at
+# SS (run 21: +6.9 ps of hold at FF aged against +29.2 ps of setup at SS aged).
+# Leave the data inputs out too, which had 15 ps or more at sign-off, but on
+# which the flow's estimate asked for over a thousand more buffers.
+if {$::env(FIE_ECO_SCAN_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
+  set data_pins [get_pins -quiet */D]
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to $data_pins
+  repair_timing -hold -hold_margin $::env(FIE_ECO_SCAN_HOLD_MARGIN) \
+    -setup_margin $::env(FIE_ECO_SCAN_SETUP_MARGIN) -verbose
+  unset_path_exceptions -hold -from [all_inputs]
+  unset_path_exceptions -hold -to [all_outputs]
+  unset_path_exceptions -hold -to $data_pins
+}
 report_check_types -max_slew -max_capacitance -violators
 slack_line "repaired, changed nets estimated"
 

@@ -62,3 +62,8 @@ export FIE_CLOCK_PAD_SIDE = input
 # Final report: give M8 and M9 the extraction rules' resistance, which the
 # platform leaves out and without which the drop analysis stops
 export PRE_FINAL_REPORT_TCL = $(FIE_FLOW)/starling_fie/layer_rc.tcl
+
+# Timing ECO: a wider hold margin on the scan inputs, while the setup margin
+# keeps that repair off paths near the limit
+export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
+export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
