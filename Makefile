@@ -305,8 +305,89 @@ $(HANDOFF)/starling_fie.lef: $(BUILD)/starling_fie/stamps/final.out.sha flow/scr
 	test -s $@
 	@ls $(HANDOFF) $(HANDOFF)/fie_pipe
 
-handoff: $(HANDOFF)/starling_fie.lef
-.PHONY: handoff
+# Timing summaries of each routed level in every mode at SS, TT and FF, one
+# session a mode and corner, with the worst paths of each session beside them.
+# These read the final databases as they are, so that they never start a
+# layout stage.
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMING_SCRIPTS := flow/scripts/timing_summary.tcl flow/scripts/timing_figures.tcl
+
+# One level's sessions: $(1) level
+define handoff_timing_rules
+$(HANDOFF_TIMING)/$(1)/sessions.txt: $$($(1)_FINAL_RESULTS)/6_final.odb $$($(1)_FINAL_RESULTS)/6_final.spef \
+  $$($(1)_SDC) $(HANDOFF_TIMING_SCRIPTS) $(if $(filter starling_fie,$(1)),$(PIPE_VIEW_LIBS))
+	rm -rf $(HANDOFF_TIMING)/$(1)
+	mkdir -p $(HANDOFF_TIMING)/$(1)
+	$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
+	  $$($(1)_ORFS) $$($(1)_FINAL_FLAGS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$$(abspath $(HANDOFF_TIMING)/$(1)) \
+	    run RUN_SCRIPT=$$(abspath flow/scripts/timing_summary.tcl) RUN_LOG_NAME_STEM=$$(mode)_$$(corner) \
+	    FIE_SUMMARY_MODE=$$(mode) FIE_SUMMARY_CORNER=$$(corner) FIE_SUMMARY_DIR=$$(abspath $(HANDOFF_TIMING)/$(1)) > /dev/null \
+	  || { tail -20 $(HANDOFF_TIMING)/$(1)/$$(mode)_$$(corner).log; exit 1; }; \
+	  grep "^Timing summary: $(1) " $(HANDOFF_TIMING)/$(1)/$$(mode)_$$(corner).log >> $$@.new || exit 1;))
+	mv $$@.new $$@
+	@cat $$@
+endef
+$(eval $(call handoff_timing_rules,fie_pipe))
+$(eval $(call handoff_timing_rules,starling_fie))
+
+# The final stage leaves these beside its database. A missing one fails in
+# the session that reads it.
+$(foreach level,fie_pipe starling_fie,$(addprefix $($(level)_FINAL_RESULTS)/6_final.,odb spef v)): ;
+
+# Flat timing of the routed top with every pipe's netlist and parasitics. It
+# exits with 1 on a violation as well, and its table then still records the
+# figures, which the summary checks.
+HANDOFF_FLAT_INPUTS := $(fie_pipe_FINAL_RESULTS)/6_final.v $(fie_pipe_FINAL_RESULTS)/6_final.spef \
+  $(starling_fie_FINAL_RESULTS)/6_final.v $(starling_fie_FINAL_RESULTS)/6_final.spef
+
+$(HANDOFF_TIMING)/flat/flat_timing.txt: $(HANDOFF_FLAT_INPUTS) $(starling_fie_SDC) \
+  scripts/flat_timing.py scripts/flat_timing.tcl flow/scripts/timing_figures.tcl
+	rm -rf $(HANDOFF_TIMING)/flat
+	$(FLAT_TIMING) --sdc $(starling_fie_SDC) --modes $(HANDOFF_MODES) --out $(HANDOFF_TIMING)/flat \
+	  --top-netlist $(word 3,$(HANDOFF_FLAT_INPUTS)) --top-spef $(word 4,$(HANDOFF_FLAT_INPUTS)) \
+	  --partition-netlist $(word 1,$(HANDOFF_FLAT_INPUTS)) --partition-spef $(word 2,$(HANDOFF_FLAT_INPUTS)) \
+	  || test -s $@
+
+# Tables of every level and the worst paths on record
+HANDOFF_TIMING_TABLES := $(HANDOFF)/timing_summary.rst
+$(HANDOFF_TIMING_TABLES): $(HANDOFF_TIMING)/fie_pipe/sessions.txt $(HANDOFF_TIMING)/starling_fie/sessions.txt \
+  $(HANDOFF_TIMING)/flat/flat_timing.txt scripts/timing_summary.py
+	$(PYTHON) scripts/timing_summary.py --out $(HANDOFF) --modes $(HANDOFF_MODES) \
+	  --level fie_pipe=$(HANDOFF_TIMING)/fie_pipe --level starling_fie=$(HANDOFF_TIMING)/starling_fie \
+	  --level flat=$(HANDOFF_TIMING)/flat --paths fie_pipe starling_fie
+
+handoff-timing: $(HANDOFF_TIMING_TABLES)
+
+# Clock wire length by layer of each routed level, written straight into the
+# hand-off folder
+HANDOFF_CLOCK_WIRES := $(HANDOFF)/clock_wires_fie_pipe.txt $(HANDOFF)/clock_wires_starling_fie.txt
+
+define handoff_clock_wires_rule
+$(HANDOFF)/clock_wires_$(1).txt: $$($(1)_FINAL_RESULTS)/6_final.odb flow/scripts/clock_wires.tcl
+	mkdir -p $(HANDOFF)/logs
+	$$($(1)_ORFS) $$($(1)_FINAL_FLAGS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$$(abspath $(HANDOFF)/logs) \
+	  run RUN_SCRIPT=$$(abspath flow/scripts/clock_wires.tcl) RUN_LOG_NAME_STEM=clock_wires_$(1) \
+	  FIE_CLOCK_WIRES_OUT=$$(abspath $$@) > /dev/null || { tail -20 $(HANDOFF)/logs/clock_wires_$(1).log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call handoff_clock_wires_rule,fie_pipe))
+$(eval $(call handoff_clock_wires_rule,starling_fie))
+
+handoff-clock-wires: $(HANDOFF_CLOCK_WIRES)
+
+handoff-views: $(HANDOFF)/starling_fie.lef
+
+# The views first, since their rule empties the folder
+handoff: handoff-views handoff-timing handoff-clock-wires
+.NOTPARALLEL: handoff
+.PHONY: handoff handoff-views handoff-timing handoff-clock-wires test-timing-summary
+
+# The summary on damaged session outputs
+TEST_TIMING_SUMMARY_DIR ?= $(BUILD)/checks/test_timing_summary
+test-timing-summary: $(HANDOFF_TIMING)/fie_pipe/sessions.txt
+	@$(PYTHON) tests/test_timing_summary.py --sessions $(HANDOFF_TIMING)/fie_pipe --out $(TEST_TIMING_SUMMARY_DIR)
 
 synth: synth-pipe synth-top
 place: place-pipe place-top

@@ -36,7 +36,7 @@ else
 FLAT_PIPE_NETLIST ?= $(BUILD)/fie_pipe/final.v
 FLAT_TOP_NETLIST ?= $(BUILD)/starling_fie/final.v
 FLAT_PIPE_SPEF ?= $(BUILD)/fie_pipe/results/asap7/fie_pipe/base/6_final.spef
-FLAT_TOP_SPEF ?= $(BUILD)/starling_fie/results/asap7/starling_fie/base/6_final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/starling_fie/results/asap7/starling_fie/eco/6_final.spef
 endif
 FLAT_SDC ?= constraints/starling_fie.sdc
 

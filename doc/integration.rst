@@ -11,38 +11,170 @@ floorplan and clocking in *Starling-FIE plan*.
 Hand-off views
 --------------
 
-``make handoff`` builds each view from a clean checkout into
+``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``, with the pipe's own views in ``build/handoff/fie_pipe/``.
-Each timing view and each mode's constraints come from a session of their
-own on the routed database, with its extracted parasitics.
+Each timing view, each mode's constraints and each timing summary comes from a
+session of its own on the routed database, with its extracted parasitics. The
+table gives the target that builds each group of files alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - view
+     - files
+     - target
+     - contents
+   * - GDS
+     - ``starling_fie.gds``, ``fie_pipe/fie_pipe.gds``
+     - ``make handoff-views``
+     - The block layout with both levels merged. The SRAMs appear as
+       abstracts, and you replace them with the memory layout of your kit.
+   * - LEF
+     - ``starling_fie.lef``, ``fie_pipe/fie_pipe.lef``
+     - ``make handoff-views``
+     - The block abstract with its pins, routing obstructions on M1 to M9 and
+       power pins on M9, and the pipe abstract (``make abstract-pipe``).
+   * - Liberty
+     - ``starling_fie_<corner>_<age>.lib``,
+       ``fie_pipe/fie_pipe_<corner>_<age>.lib``
+     - ``make handoff-views``
+     - Timing of the block in the functional mode at SS (0.63 V, 100 C), TT
+       and FF, each fresh and aged, six views in all, with ``scan_en`` left
+       free so that the shift arcs are kept. The views are written without
+       port drivers, which a timing model would count into every arc of the
+       clock port; time your own drivers against them. The pipe's six views
+       come from ``make abstract-pipe``.
+   * - netlist
+     - ``starling_fie.v``, ``fie_pipe/fie_pipe.v``
+     - ``make handoff-views``
+     - The routed Verilog netlist of the top, with the pipes as instances,
+       and of the pipe.
+   * - SPEF
+     - ``starling_fie.spef``, ``fie_pipe/fie_pipe.spef``
+     - ``make handoff-views``
+     - Parasitics of the top and of the pipe, so that you can time the block
+       flat.
+   * - SDC
+     - ``starling_fie_<mode>.sdc``
+     - ``make handoff-views``
+     - The constraints of each of the four modes (``func_fresh``,
+       ``func_aged``, ``shift_fresh``, ``shift_aged``).
+   * - timing summaries
+     - ``timing_summary.rst``, ``timing_fie_pipe.txt``,
+       ``timing_starling_fie.txt``, ``timing_flat.txt``, and the session
+       outputs under ``timing/``
+     - ``make handoff-timing``
+     - Setup and hold of each level in every mode at SS, TT and FF, with the
+       worst slew, capacitance and fanout against their limits.
+   * - worst paths
+     - ``worst_paths_fie_pipe.txt``, ``worst_paths_starling_fie.txt``
+     - ``make handoff-timing``
+     - The paths on record of the pipe and of the top with the pipe's views.
+   * - clock wires
+     - ``clock_wires_fie_pipe.txt``, ``clock_wires_starling_fie.txt``
+     - ``make handoff-clock-wires``
+     - Clock wire length by layer, trunk against the rest of the tree.
+
+``make handoff-views`` follows the layout stages, so it rebuilds a level
+whose sources have changed. ``make handoff-timing`` and ``make
+handoff-clock-wires`` read the final databases as they stand and never start
+a layout stage.
+
+Timing summaries
+~~~~~~~~~~~~~~~~
+
+Each level is timed in one session a mode and corner, 12 sessions, with the
+libraries of that corner alone. With several corners loaded, the fast view
+would take slow delays and hide hold misses.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - view
-     - contents
-   * - GDS
-     - The block layout with both levels merged. The SRAMs appear as
-       abstracts, and you replace them with the memory layout of your kit.
-   * - LEF
-     - The block abstract with its pins, routing obstructions on M1 to M9 and
-       power pins on M9. The pipe abstract is handed over as well.
-   * - Liberty
-     - Timing of the block in the functional mode at SS (0.63 V, 100 C), TT
-       and FF, each fresh and aged, six views in all, with ``scan_en`` left
-       free so that the shift arcs are kept. The views are written without
-       port drivers, which a timing model would count into every arc of the
-       clock port; time your own drivers against them.
-   * - netlist
-     - The routed Verilog netlist of the top, with the pipes as instances,
-       and of the pipe.
-   * - SPEF
-     - Parasitics of the top and of the pipe, so that you can time the block
-       flat.
-   * - SDC
-     - The constraints of each of the four modes (``func_fresh``,
-       ``func_aged``, ``shift_fresh``, ``shift_aged``).
+   * - level
+     - inputs of a session
+   * - ``fie_pipe``
+     - The routed pipe and its ``6_final.spef``, ``constraints/fie_pipe.sdc``
+   * - ``starling_fie``
+     - The routed top after its ECO and its ``6_final.spef``, the pipe's view
+       of the same corner and age (``fie_pipe_<corner>_<age>.lib``),
+       ``constraints/starling_fie.sdc``
+   * - flat
+     - The routed netlists of the top and the pipe, the top's parasitics and
+       the pipe's under each of the four instances, the top's constraints
+
+Each row gives the setup and hold WNS, TNS and number of failing endpoints,
+and the worst slew, capacitance and fanout as value, limit and slack. Every
+table names the commit, the files of the working tree that differ from it,
+and each input with its SHA-256. A figure marked ``*`` rests on a path or net
+through a ``fakeram_256x64``, whose timing view is typical only, and is an
+estimate. At the top the pipe's views hide the pipe's SRAMs, whose paths the
+pipe's own table covers. The figures come from the flow's extraction, so they
+can differ by a few ps from those of the sign-off command, which extracts
+again.
+
+``scripts/timing_summary.py`` gathers the sessions. It fails, and writes no
+table, when a session output is missing, a line or a report section does not
+parse, a loaded driver has no parasitics, a register has no clock, or an input
+that a session names is gone. ``make test-timing-summary`` damages a copy of
+the pipe's sessions in each of these ways and checks that every one is
+refused.
+
+Worst paths
+~~~~~~~~~~~
+
+Each level's file lists the five worst setup paths at SS and the five worst
+hold paths at FF and at SS, all in ``func_aged``, and the worst setup and hold
+path from ``scan_en`` in ``shift_fresh`` and ``shift_aged``, or ``none
+timed`` where the constraints time no such path. Each path gives its start and
+end point, the cells on its data path, the largest cell delay with its
+instance and the largest wire delay with its net, and the clock arrivals at
+launch and capture.
+
+Clock wires
+~~~~~~~~~~~
+
+The trunk runs from the block's ``core_clk`` pin through repeaters to the
+first gating level and, at the top, to the clock pin of each pipe. The report
+gives the wire length of the trunk and of the rest of the clock tree on each
+layer, and the share of the trunk on its assigned layers (M6 and M7 at the
+top, M5 and M6 in the pipe), which must be at least 95%. It also traces every
+clock gate and pipe clock pin back through repeaters to the port, and fails if
+any one found that way is off the trunk.
+
+Grade
+~~~~~
+
+The grade of the installed kit is applied by ``scripts/grade.py``, which
+``make grade`` runs, and which every synthesis and layout stage reads
+through the constraints. To run it over another install of the kit, give the
+platform folder:
+
+.. code-block:: sh
+
+   python3 scripts/grade.py --kit $FLOW_HOME/platforms/asap7
+
+It reads the request in ``constraints/grade.toml``, every Liberty file under
+the kit's ``lib/NLDM``, the kit's technology LEF and the specification's limits
+in ``signoff/fie_pipe.limits.toml`` and ``signoff/starling_fie.limits.toml``.
+It writes ``build/grade/fresh.sdc`` and ``build/grade/aged.sdc`` with the
+derates and design rules, and ``grade.mk`` and ``grade.tcl`` with the corners,
+limits and trunk layers.
+
+The grade may only tighten the kit and the specification. The script
+refuses a request whose setup corner is not the kit's slowest or whose voltage
+or temperature differ from the kit's, a hold list that lacks the kit's fastest
+or slowest corner or names one that the kit lacks, a transition or fanout
+limit above the kit's or the specification's, an OCV derate under 5%, an SRAM
+derate under 10%, an aging factor under 1.06, and a trunk layer outside the
+level's own (M6 and M7 at the top, M5 and M6 in the pipe) or above its top
+routing layer. It then prints one ``grade: REFUSED:`` line for each on
+standard error, exits with 1, deletes the outputs of an earlier run and writes
+none. ``make test-grade`` shows this on ``tests/cases/grade_loose.toml``,
+which is looser than the kit, and on ``tests/cases/grade_wide.toml``, which
+stays inside the kit but drops the aging derate, the SS hold corner and the
+trunk's layers.
 
 Clocks and resets
 -----------------
@@ -162,7 +294,10 @@ not given yet.
 Scan and test
 -------------
 
-In functional operation ``scan_en`` and ``test_mode`` must be low.
+In functional operation ``scan_en`` and ``test_mode`` must be low. In scan
+shift, ``scan_en`` has the scan pins' budget of 5 ns outside the block against
+``core_clk``, and must also settle within one 10 ns shift cycle at the
+``fabric_clk`` registers. The shift modes' SDC times it so.
 ``test_mode`` high bypasses the reset synchronizers, so the tester drives the
 resets directly. *Starling-FIE interface* gives 25 chains today. Chains 0 to
 3 of the top are on ``core_clk`` and chain 4 on ``fabric_clk``, and chain

@@ -93,7 +93,8 @@ against the aged constraints, and sign-off reports both.
 The grade script (``scripts/grade.py``) reads the installed kit and writes the
 derates, the transition limits (90 ps on signal nets, 50 ps on clock nets), the
 fanout limit of 20 and the clock-trunk layers into ``build/grade/``. It refuses
-any value looser than the kit's.
+any value looser than the kit's, an aging factor under 1.06, a hold list
+without FF and SS, and trunk layers other than the level's own.
 
 Top units
 ---------
@@ -317,7 +318,11 @@ Scan flops (SDFH) replace the flops after the floorplan. Chains are stitched
 by location after global placement, each within one clock domain and each of
 at most about 1,500 flops. Clock gates take ``scan_en`` on their test enable,
 so all clocks run in shift. ``test_mode`` bypasses the reset synchronizers. No
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. The shift modes time
+``scan_en`` as an input of ``core_clk`` with the scan pins' budget, because the
+tester changes it between shift and capture at the shift clock, and bound it
+to one shift cycle at the ``fabric_clk`` registers and clock gates. The
+functional modes hold it low.
 
 Sizes and margins
 -----------------
@@ -339,7 +344,7 @@ grid link                  north            909          590           292
 particle link              west             909          410           472
 force link                 east             909          365           517
 AHB-Lite                   south            2,000        1,000         973
-scan, shift modes          south, north     10,000       5,000         4,973
+scan and scan_en, shift    south, north     10,000       5,000         4,973
 pipe edge, each side       inner pipe edge  909          441           441
 =========================  ===============  ===========  ============  ===========
 

@@ -84,6 +84,7 @@ def run_session(arguments, mode, corner, libraries, top_spef, partition_spef):
     result = out / f"{name}.txt"
     log = out / f"{name}.log"
     result.unlink(missing_ok=True)
+    (out / f"{name}_figures.txt").unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
         "FIE_FLAT_MODE": mode,
@@ -100,6 +101,7 @@ def run_session(arguments, mode, corner, libraries, top_spef, partition_spef):
         "FIE_FLAT_PARTITION_SPEF": str(Path(partition_spef).resolve()),
         "FIE_FLAT_OUT": str(result.resolve()),
         "FIE_FLAT_PATHS": str((out / f"{name}_paths.txt").resolve()),
+        "FIE_FLAT_FIGURES": str((out / f"{name}_figures.txt").resolve()),
         "FIE_GRADE_DIR": str(Path(arguments.grade_dir).resolve()),
     })
     command = shlex.split(arguments.timer) + [str(Path(arguments.script).resolve())]

@@ -1,4 +1,5 @@
 # Flat timing of one mode and corner
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts timing_figures.tcl]
 
 set mode $::env(FIE_FLAT_MODE)
 set corner $::env(FIE_FLAT_CORNER)
@@ -71,44 +72,12 @@ set ::sta_gated_clock_checks_enabled 1
 read_parasitics $instances
 
 # Count loaded drivers without parasitics, which a SPEF of another layout
-# leaves. Unused outputs and cells without inputs (ties) carry no timing.
-with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
-set unannotated {}
-foreach line [lrange [split $annotation_text \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {[llength $driver] == 0} {
-    set driver [get_ports -quiet $name]
-    if {[llength $driver] == 0} {
-      lappend unannotated $name
-      continue
-    }
-  } elseif {[llength [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]] == 0} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $driver]
-  if {[llength $net] == 0} {
-    continue
-  }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
-      lappend unannotated $name
-      break
-    }
-  }
-}
+# leaves
+set unannotated [fie_timing::unannotated_drivers]
 
 # Count register clock pins that no clock reaches
 set registers [all_registers -clock_pins]
-set unclocked {}
-foreach pin $registers {
-  if {[llength [get_property $pin clocks]] == 0} {
-    lappend unclocked [get_full_name $pin]
-  }
-}
+set unclocked [fie_timing::unclocked_registers]
 
 # Measure slack
 set setup_wns [sta::worst_slack -max]
@@ -139,5 +108,22 @@ puts $result "register_clock_pins [llength $registers]"
 puts $result "unclocked_register_pins [llength $unclocked]"
 close $result
 file rename -force $out.new $out
+
+# Write the hand-off figures where asked
+if {[info exists ::env(FIE_FLAT_FIGURES)]} {
+  set figures $::env(FIE_FLAT_FIGURES)
+  set stream [open $figures.new w]
+  puts $stream "level flat\nmode $mode\ncorner $corner"
+  foreach {kind names} [list netlist [list $::env(FIE_FLAT_TOP_NETLIST) $::env(FIE_FLAT_PARTITION_NETLIST)] \
+      spef [list $::env(FIE_FLAT_TOP_SPEF) $::env(FIE_FLAT_PARTITION_SPEF)] sdc [list $::env(FIE_FLAT_SDC)] \
+      library $::env(FIE_FLAT_LIBERTY)] {
+    foreach name $names {
+      puts $stream "input $kind $name"
+    }
+  }
+  close $stream
+  fie_timing::write_figures $figures.new
+  file rename -force $figures.new $figures
+}
 puts [format "Flat timing: %s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d unannotated, %d unclocked" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated] [llength $unclocked]]

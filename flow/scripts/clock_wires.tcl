@@ -84,8 +84,73 @@ while {[llength $pending] > 0} {
   }
 }
 
-# Sum the trunk and every other clock net by layer
 set trunk_names [lmap net $trunk {$net getName}]
+
+# Check the walk against every block clock pin and gate of the first level,
+# found backwards through repeaters to the port. A net that also clocks a
+# register ends the walk early, and would leave such a sink off the trunk.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set port_net [[$port getNet] getName]
+set first_level 0
+set blocks 0
+set blocks_reached 0
+set missed {}
+foreach inst [$block getInsts] {
+  set is_block [expr {[[$inst getMaster] getName] in $::env(FIE_TRUNK_BLOCKS)}]
+  incr blocks $is_block
+  if {!$is_block && ![is_gate $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set chain {}
+    for {set step 0} {$step < 100} {incr step} {
+      lappend chain [$net getName]
+      if {[$net getName] eq $port_net} {
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+        set chain {}
+        break
+      }
+      set net ""
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set net [$input getNet]
+        }
+      }
+      if {$net eq ""} {
+        set chain {}
+        break
+      }
+    }
+    if {[llength $chain] == 0 || [lindex $chain end] ne $port_net} {
+      continue
+    }
+    incr first_level
+    incr blocks_reached $is_block
+    foreach name $chain {
+      if {$name ni $trunk_names} {
+        lappend missed "[$inst getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+  }
+}
+
+# Sum the trunk and every other clock net by layer
 set sums [dict create trunk {} other {}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && [$net getName] ni $trunk_names} {
@@ -97,7 +162,12 @@ foreach net [$block getNets] {
   }
 }
 
-set report [open $::env(FIE_BUILD)/clock_wires.txt w]
+if {[info exists ::env(FIE_CLOCK_WIRES_OUT)]} {
+  set report_file $::env(FIE_CLOCK_WIRES_OUT)
+} else {
+  set report_file $::env(FIE_BUILD)/clock_wires.txt
+}
+set report [open $report_file w]
 puts $report [format "%-8s %12s %12s" layer trunk_um other_clock_um]
 set layers [lsort -dictionary -unique [concat [dict keys [dict get $sums trunk]] [dict keys [dict get $sums other]]]]
 set trunk_total 0.0
@@ -119,6 +189,9 @@ set share [expr {100.0 * $assigned / $trunk_total}]
 set verdict [expr {$share >= $::env(FIE_TRUNK_SHARE_PCT) ? "PASS" : "FAIL"}]
 set lines [list \
   "trunk_nets [llength $trunk]" \
+  "first_level_sinks $first_level" \
+  "first_level_sinks_off_trunk [llength $missed]" \
+  "blocks_on_trunk $blocks_reached of $blocks" \
   [format "trunk_um %.1f" $trunk_total] \
   [format "trunk_on_%s_pct %.1f" [join $trunk_layers _] $share] \
   "trunk_layers $verdict (at least $::env(FIE_TRUNK_SHARE_PCT) %)"]
@@ -126,7 +199,13 @@ foreach line $lines {
   puts $report $line
   puts "Clock wires: $line"
 }
+foreach name [lrange $missed 0 19] {
+  puts $report "off_trunk $name"
+}
 close $report
+if {[llength $missed] > 0 || $blocks_reached != $blocks || $first_level == 0} {
+  error "clock wires: [llength $missed] first-level sinks off the trunk, $blocks_reached of $blocks blocks reached"
+}
 if {$verdict ne "PASS"} {
   error "clock wires: [format %.1f $share] % of the trunk on [join $trunk_layers -], under $::env(FIE_TRUNK_SHARE_PCT) %"
 }
