@@ -191,10 +191,10 @@ SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstr
   flat-timing-signed:signoff-top check-targets:signoff-top
 
 signoff-pipe:
-	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) --release --record
 
 signoff-top:
-	signoff run signoff/starling_fie.toml -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/starling_fie.toml -j $(SIGNOFF_THREADS) --release --record
 
 flat-timing-signed:
 	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FROM=signoff
