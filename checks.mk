@@ -183,18 +183,21 @@ ci:
 	@$(call run_steps,ci,$(CI_STEPS),$(CI_OVERRIDES))
 
 # Sign-off: every level from its sources to GDS, the sign-off command on the
-# pipe and then the top, and the project's own scripts on the results
+# pipe and then the top, and the project's own scripts on the results. The
+# release bars compare the figures with runs/signoff.csv, which a run with
+# SIGNOFF_FLAGS=--record writes after a change that moves them.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
   signoff-pipe:final-pipe signoff-top:final-top scan-pipe-routed:final-pipe scan-top-routed:final-top xcheck \
   flat-timing-signed:signoff-top check-targets:signoff-top
 
 signoff-pipe:
-	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) --release --record
+	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/starling_fie.toml -j $(SIGNOFF_THREADS) --release --record
+	signoff run signoff/starling_fie.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 flat-timing-signed:
 	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FROM=signoff
