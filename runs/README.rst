@@ -210,6 +210,46 @@ otherwise; area is the standard-cell area without the SRAMs.
      - n/a
      - 0
      - 4,884
+   * - 22
+     - fie_pipe
+     - c5970e3
+     - sign-off, PASS (record)
+     - +22.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 6,555
+   * - 23
+     - starling_fie
+     - c5970e3
+     - sign-off, PASS (record)
+     - +29.8
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 4,920
+   * - 24
+     - fie_pipe
+     - 0b7a426
+     - sign-off, PASS (release 1.0)
+     - +22.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 6,555
+   * - 25
+     - starling_fie
+     - 0b7a426
+     - sign-off, PASS (release 1.0)
+     - +29.8
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 4,920
 
 Records
 -------
@@ -232,3 +272,8 @@ Records
   outlines.
 - ``011_second_review.rst``: the second review's cases and their tests, the
   AHB-Lite slave's change, and a clean rebuild and sign-off of both levels.
+- ``012_closure.rst``: the outline goals, the timing of ``scan_en`` in the
+  shift modes, the worst paths of each level, the ECO's hold on scan inputs,
+  DRC with more seeds, and the recorded sign-off of both levels.
+- ``013_release.rst``: release 1.0 from a fresh clone, with its sign-off,
+  hand-off views and timing summaries.
