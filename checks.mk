@@ -191,7 +191,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
   signoff-pipe:final-pipe signoff-top:final-top scan-pipe-routed:final-pipe scan-top-routed:final-top xcheck \
-  flat-timing-signed:signoff-top check-targets:signoff-top
+  flat-timing-signed:signoff-top clock-slew:signoff-top check-targets:signoff-top
 
 signoff-pipe:
 	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

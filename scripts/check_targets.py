@@ -27,6 +27,13 @@ DIE_RATIO_BAND = 0.01
 TRUNK_MIN_PCT = 95.0
 IR_TOTAL_MAX_PCT = 2.0
 LEVELS = ("fie_pipe", "starling_fie")
+# Clock slew sessions: each level alone and both flat, in each functional
+# mode at each corner. Shift sessions are read too where they are present.
+CLOCK_SLEW_SCOPES = {"fie_pipe": ("fie_pipe",), "starling_fie": ("starling_fie",), "flat": LEVELS}
+CLOCK_SLEW_MODES = ("func_fresh", "func_aged")
+CLOCK_SLEW_OPTIONAL_MODES = ("shift_fresh", "shift_aged")
+CLOCK_SLEW_CORNERS = ("SS", "TT", "FF")
+CLOCK_SLEW_COUNTS = ("clock_sources", "clock_nets", "clock_pins", "clock_sinks", "unannotated_clock_nets", "over_limit")
 ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
 
 
@@ -431,6 +438,116 @@ def read_drop(report, name, path, def_path, limit):
     return rails
 
 
+def read_clock_slew(path, scope, mode, corner):
+    # One session's result, every line of which must be known
+    values = {"inputs": [], "over": []}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        try:
+            if len(fields) == 3 and fields[0] == "input" and fields[1] in ("netlist", "spef"):
+                values["inputs"].append(fields[2])
+            elif len(fields) == 3 and fields[0] == "over":
+                values["over"].append((fields[1], float(fields[2])))
+            elif len(fields) == 2 and fields[0] in ("scope", "design", "mode", "age", "corner", "worst_pin"):
+                values[fields[0]] = fields[1]
+            elif len(fields) == 2 and fields[0] in ("limit_ps", "worst_ps"):
+                values[fields[0]] = float(fields[1])
+            elif len(fields) == 2 and fields[0] in CLOCK_SLEW_COUNTS:
+                values[fields[0]] = int(fields[1])
+            else:
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number}: unreadable line: {line[:80]}")
+    missing = [key for key in ("scope", "design", "mode", "age", "corner", "limit_ps", "worst_ps", "worst_pin")
+               + CLOCK_SLEW_COUNTS if key not in values]
+    if missing:
+        raise InputError(f"{path} has no {', '.join(missing)}")
+    design = "starling_fie" if scope == "flat" else scope
+    expected = {"scope": scope, "design": design, "mode": mode, "age": mode.split("_")[1], "corner": corner}
+    wrong = [f"{key} {values[key]}" for key, value in expected.items() if values[key] != value]
+    if wrong:
+        raise InputError(f"{path} is of another session ({', '.join(wrong)})")
+    if values["clock_pins"] <= 0 or values["clock_sinks"] <= 0 or values["clock_nets"] <= 0:
+        raise InputError(f"{path} reads {values['clock_pins']} clock pins and {values['clock_sinks']} sinks")
+    if values["unannotated_clock_nets"]:
+        raise InputError(f"{path}: {values['unannotated_clock_nets']} clock nets without parasitics")
+    if len(values["over"]) != values["over_limit"] or (not values["over"] and values["worst_ps"] > values["limit_ps"]):
+        raise InputError(f"{path}: {values['over_limit']} pins over the limit, but {len(values['over'])} listed "
+                         f"and the worst at {values['worst_ps']} ps")
+    if not values["inputs"]:
+        raise InputError(f"{path} names no netlist or parasitics")
+    for name in values["inputs"]:
+        if not Path(name).is_file():
+            raise InputError(f"{path} read {name}, which is missing now")
+        if Path(name).stat().st_mtime > Path(path).stat().st_mtime:
+            raise InputError(f"{path} is older than {name}, which it read")
+    return values
+
+
+def check_clock_slew(report, folder, limit_tables):
+    # Slew at every pin of every clock net against the specification's limit
+    name = "clock slew"
+    if folder is None:
+        report.add(name, False, "no folder of clock slew sessions given")
+        return
+    limits = {}
+    for scope, levels in CLOCK_SLEW_SCOPES.items():
+        found = [limit_tables[level].get("clock_slew_ps") for level in levels]
+        if any(not isinstance(limit, (int, float)) for limit in found):
+            report.add(name, False, f"no clock_slew_ps in the limits of {' and '.join(levels)}")
+            return
+        limits[scope] = min(found)
+    folder = Path(folder)
+    sessions = [(scope, mode, corner, True) for scope in CLOCK_SLEW_SCOPES for mode in CLOCK_SLEW_MODES
+                for corner in CLOCK_SLEW_CORNERS]
+    sessions += [(scope, mode, corner, False) for scope in CLOCK_SLEW_SCOPES for mode in CLOCK_SLEW_OPTIONAL_MODES
+                 for corner in CLOCK_SLEW_CORNERS]
+    problems = []
+    results = []
+    for scope, mode, corner, needed in sessions:
+        path = folder / f"{scope}_{mode}_{corner}.txt"
+        if not path.is_file():
+            if needed:
+                problems.append(f"{path.name} is missing")
+            continue
+        if path.stat().st_size == 0:
+            problems.append(f"{path.name} is empty")
+            continue
+        try:
+            values = read_clock_slew(path, scope, mode, corner)
+        except InputError as error:
+            problems.append(str(error))
+            continue
+        if abs(values["limit_ps"] - limits[scope]) > 1e-6:
+            problems.append(f"{path.name} holds the pins to {values['limit_ps']:g} ps, not the specification's "
+                            f"{limits[scope]:g}")
+            continue
+        results.append((scope, mode, corner, values))
+
+    over = [(scope, mode, corner, pin, slew) for scope, mode, corner, values in results for pin, slew in values["over"]]
+    figure = []
+    if results:
+        scope, mode, corner, values = max(results, key=lambda result: result[3]["worst_ps"])
+        figure.append(f"worst {values['worst_ps']:.1f} ps at {values['worst_pin']} ({scope} {mode} {corner})")
+        if over:
+            failing = sorted({(scope, mode, corner) for scope, mode, corner, _, _ in over})
+            pins = sorted({pin for _, _, _, pin, _ in over})
+            listed = "" if pins == [values["worst_pin"]] else f" ({', '.join(pins[:3])}{', ...' if len(pins) > 3 else ''})"
+            figure.append(f"{len(pins)} {'pin' if len(pins) == 1 else 'pins'} over the limit in {len(failing)} of "
+                          f"{len(results)} sessions{listed}")
+        else:
+            pins = sum(values["clock_pins"] for _, _, _, values in results)
+            figure.append(f"{len(results)} sessions, {pins} clock pins read")
+    else:
+        figure.append("no session read")
+    if problems:
+        figure.append(f"{len(problems)} {'session' if len(problems) == 1 else 'sessions'} not read: {problems[0]}"
+                      + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""))
+    limit_text = "/".join(f"{limit:g}" for limit in sorted(set(limits.values())))
+    report.add(name, bool(results) and not over and not problems,
+               f"{'; '.join(figure)} (at most {limit_text} ps on clock nets; {folder})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the routed levels to the targets that sign-off does not measure.")
     parser.add_argument("--pipe-def", required=True)
@@ -443,6 +560,7 @@ def main():
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--pipe-clock-wires", help="the flow's clock wire report of the pipe, shown beside")
     parser.add_argument("--top-clock-wires", help="the flow's clock wire report of the top, shown beside")
+    parser.add_argument("--clock-slew", help="the folder of clock slew sessions, one file each")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--repeaters", nargs="+", default=["BUF*", "HB*", "INV*"])
     parser.add_argument("--gates", nargs="+", default=["ICG*"])
@@ -460,7 +578,8 @@ def main():
         macros = read_lefs(arguments.lef)
         grade = tomllib.loads(read_text(arguments.grade))
         trunk_layers = grade["trunk"]
-        limits = {name: tomllib.loads(read_text(path))["limits"]["ir_drop_pct"] for name, path in limits_files.items()}
+        limit_tables = {name: tomllib.loads(read_text(path))["limits"] for name, path in limits_files.items()}
+        limits = {name: table["ir_drop_pct"] for name, table in limit_tables.items()}
     except (InputError, tomllib.TOMLDecodeError, KeyError) as error:
         report.add("inputs", False, f"{type(error).__name__}: {error}")
         print("check_targets: 0 passed, 1 failed", flush=True)
@@ -518,6 +637,8 @@ def main():
                    + ("" if shared == rails else f"; rails at one level only: {', '.join(sorted(set(rails) - set(shared)))}"))
     else:
         report.add("IR drop total", False, "needs the drop of both levels")
+
+    check_clock_slew(report, arguments.clock_slew, limit_tables)
 
     failed = sum(1 for _, passed in report.results if not passed)
     print(f"check_targets: {len(report.results) - failed} passed, {failed} failed", flush=True)

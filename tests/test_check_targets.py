@@ -10,10 +10,17 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_targets.py"
+SLEW_SCOPES = {"fie_pipe": "fie_pipe", "starling_fie": "starling_fie", "flat": "starling_fie"}
+SLEW_MODES = ("func_fresh", "func_aged")
+SLEW_CORNERS = ("SS", "TT", "FF")
+# The credit gate's repeater at the top, as release 1.1 left it
+SLEW_PIN = "u_force_merge.u_credit_gate.u_icg_buffer_repeat_2/A"
+SLEW_RELEASE_PS = 74.5
 
 
 def sha256(path):
@@ -32,6 +39,43 @@ def write_report(path, def_path, drop, ran_ir=True):
         "inputs": {str(def_path): sha256(def_path)},
     }
     Path(path).write_text(json.dumps(data))
+
+
+def clock_slew_limit():
+    limits = [tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())["limits"]["clock_slew_ps"]
+              for level in ("fie_pipe", "starling_fie")]
+    return min(limits)
+
+
+def write_clock_slew(folder, inputs):
+    # Sessions that read every clock pin and find the worst a few ps inside the limit
+    folder.mkdir()
+    limit = clock_slew_limit()
+    for scope, design in SLEW_SCOPES.items():
+        for mode in SLEW_MODES:
+            for corner in SLEW_CORNERS:
+                lines = [f"scope {scope}", f"design {design}", f"mode {mode}", f"age {mode.split('_')[1]}",
+                         f"corner {corner}", f"limit_ps {limit:g}"]
+                lines += [f"input netlist {inputs[0]}", f"input spef {inputs[1]}"]
+                lines += ["clock_sources 2", "clock_nets 1942", "clock_pins 8896", "clock_sinks 5014",
+                          "unannotated_clock_nets 0", f"worst_ps {limit - 6:.1f}", "worst_pin clock_trunk_2/A",
+                          "over_limit 0"]
+                (folder / f"{scope}_{mode}_{corner}.txt").write_text("\n".join(lines) + "\n")
+
+
+def slew_over_limit(folder):
+    assert SLEW_RELEASE_PS > clock_slew_limit()
+    path = folder / "starling_fie_func_aged_SS.txt"
+    text = path.read_text().replace("over_limit 0\n", f"over_limit 1\nover {SLEW_PIN} {SLEW_RELEASE_PS}\n")
+    text = re.sub(r"^worst_ps .*$", f"worst_ps {SLEW_RELEASE_PS}", text, flags=re.M)
+    path.write_text(re.sub(r"^worst_pin .*$", f"worst_pin {SLEW_PIN}", text, flags=re.M))
+
+
+def slew_limit_of_signal_nets(folder):
+    # A session that held the clock pins to the signal nets' limit
+    path = folder / "flat_func_fresh_FF.txt"
+    text = re.sub(r"^limit_ps .*$", "limit_ps 90", path.read_text(), flags=re.M)
+    path.write_text(re.sub(r"^worst_ps .*$", f"worst_ps {SLEW_RELEASE_PS}", text, flags=re.M))
 
 
 def replace(path, pattern, replacement, count=1):
@@ -102,7 +146,8 @@ def cut_components(path):
 
 def run_check(files, extra):
     command = [sys.executable, str(CHECK), "--pipe-def", str(files["pipe_def"]), "--top-def", str(files["top_def"]),
-               "--pipe-report", str(files["pipe_report"]), "--top-report", str(files["top_report"]), *extra]
+               "--pipe-report", str(files["pipe_report"]), "--top-report", str(files["top_report"]),
+               "--clock-slew", str(files["clock_slew"]), *extra]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
 
@@ -128,17 +173,21 @@ def main():
         scratch = Path(scratch)
 
         # Each case damages copies of the inputs and names the item that must fail
-        def prepare(name, damage=None, pipe_drop=0.4, top_drop=0.5, ran_ir=True, report_layout=None):
+        def prepare(name, damage=None, pipe_drop=0.4, top_drop=0.5, ran_ir=True, report_layout=None, slew_damage=None):
             folder = scratch / name
             folder.mkdir()
             files = {"pipe_def": folder / "fie_pipe.def", "top_def": folder / "starling_fie.def",
-                     "pipe_report": folder / "fie_pipe.json", "top_report": folder / "starling_fie.json"}
+                     "pipe_report": folder / "fie_pipe.json", "top_report": folder / "starling_fie.json",
+                     "clock_slew": folder / "clock_slew"}
             shutil.copyfile(arguments.pipe_def, files["pipe_def"])
             shutil.copyfile(arguments.top_def, files["top_def"])
             if damage:
                 damage(files)
             write_report(files["pipe_report"], report_layout or files["pipe_def"], pipe_drop, ran_ir)
             write_report(files["top_report"], files["top_def"], top_drop)
+            write_clock_slew(files["clock_slew"], (files["top_def"], files["pipe_def"]))
+            if slew_damage:
+                slew_damage(files["clock_slew"])
             return files
 
         other_layout = scratch / "other.def"
@@ -159,6 +208,19 @@ def main():
             ("no ir run", {"ran_ir": False}, ["IR drop fie_pipe", "IR drop total"]),
             ("report of another layout", {"report_layout": other_layout}, ["IR drop fie_pipe", "IR drop total"]),
             ("cut layout", {"damage": lambda files: cut_components(files["pipe_def"])}, ["layout fie_pipe"]),
+            ("clock slew over the limit", {"slew_damage": slew_over_limit}, ["clock slew"]),
+            ("clock slew session missing", {"slew_damage": lambda folder: (folder / "flat_func_aged_TT.txt").unlink()},
+             ["clock slew"]),
+            ("clock slew session empty", {"slew_damage": lambda folder: (folder / "fie_pipe_func_fresh_SS.txt").write_text("")},
+             ["clock slew"]),
+            ("clock slew unreadable line", {"slew_damage": lambda folder: replace(
+                folder / "fie_pipe_func_aged_FF.txt", r"^clock_pins 8896$", "clock_pins 8896 at FF")}, ["clock slew"]),
+            ("clock slew without parasitics", {"slew_damage": lambda folder: replace(
+                folder / "starling_fie_func_fresh_TT.txt", r"^unannotated_clock_nets 0$", "unannotated_clock_nets 3")},
+             ["clock slew"]),
+            ("clock slew no pins", {"slew_damage": lambda folder: replace(
+                folder / "flat_func_aged_SS.txt", r"^clock_pins 8896$", "clock_pins 0")}, ["clock slew"]),
+            ("clock slew other limit", {"slew_damage": slew_limit_of_signal_nets}, ["clock slew"]),
         ]
 
         def run_case(case):
