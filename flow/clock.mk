@@ -14,8 +14,11 @@ export FIE_TRUNK_CLOCK = core_clk
 export FIE_CLOCK_GATE_PATTERN = ICG*
 export FIE_CLOCK_GATE_PIN = CLK
 export FIE_TAP_SINKS ?= 12
-export FIE_TRUNK_REPEAT_UM ?= 100
-export FIE_TRUNK_NODE_REPEAT_UM ?= 0
+# Clock drivers: a hop of at most 80 um to each load, and at most 240 um to
+# all its loads together, keep the slew from a BUFx24 within the clock limit
+# at SS on the clock layers (plan, Sizes and margins, Clock drivers)
+export FIE_CLOCK_REPEAT_UM ?= 80
+export FIE_CLOCK_LOAD_UM ?= 240
 # Every buffer and gate of the clock network is SLVT. The top's registers are
 # balanced to the pipes' latency, and the aged derates on that latency took
 # 88 ps of setup and 58 ps of hold from the grid link's input registers at
@@ -23,8 +26,8 @@ export FIE_TRUNK_NODE_REPEAT_UM ?= 0
 # of the tree; the clock network holds about 3% of the instances.
 export FIE_PORT_BUFFER = BUFx24_ASAP7_75t_SL
 export FIE_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-export FIE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export FIE_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
+export FIE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export FIE_TAP_BUFFER = BUFx24_ASAP7_75t_SL
 export FIE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 export FIE_BLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export FIE_LEAF_SINKS ?= 20

@@ -1,5 +1,6 @@
 # Clock trunk and leaf level
 set block [ord::get_db_block]
+
 set dbu [$block getDefUnits]
 set clock_port [$block findBTerm $::env(FIE_TRUNK_CLOCK)]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
@@ -42,6 +43,58 @@ proc new_clock_net {name} {
   return $net
 }
 
+# Index the rows by their height, for the places a clock buffer can take
+set row_height 0
+set row_base ""
+set ::clock_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_height [$box dy]
+  if {$row_base eq "" || [$box yMin] < $row_base} {
+    set row_base [$box yMin]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::clock_rows [expr {([$box yMin] - $row_base) / $row_height}] [list [$box xMin] [$box xMax]]
+}
+set ::clock_row_base $row_base
+set ::clock_row_height $row_height
+
+# Move a point onto the nearest row. A buffer planned over a macro is
+# legalised to the nearest row, which can lie 50 um from the place that its
+# repeat distance was planned for.
+proc legal_point {x y} {
+  set index [expr {int(floor(($y - $::clock_row_base) / double($::clock_row_height)))}]
+  if {[dict exists $::clock_rows $index]} {
+    foreach span [dict get $::clock_rows $index] {
+      lassign $span x0 x1
+      if {$x >= $x0 && $x <= $x1} {
+        return [list $x [expr {$::clock_row_base + ($index + 0.5) * $::clock_row_height}]]
+      }
+    }
+  }
+  set best {}
+  set best_distance 0
+  dict for {index spans} $::clock_rows {
+    set row_y [expr {$::clock_row_base + ($index + 0.5) * $::clock_row_height}]
+    set dy [expr {abs($row_y - $y)}]
+    if {$best ne {} && $dy >= $best_distance} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span x0 x1
+      set row_x [expr {min(max($x, $x0 + 500), $x1 - 500)}]
+      set distance [expr {abs($row_x - $x) + $dy}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [list $row_x $row_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # Put a buffer centred on a point and give it a net of its own to drive
 proc new_buffer {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -61,6 +114,17 @@ proc new_buffer {master name x y} {
   return [list $input $net]
 }
 
+# Put a leaf buffer into the region of its registers where they all share
+# one. Left out, the force link's leaf buffers were legalized 35 um outside
+# its port region, and their registers' clock pins read 126 ps at global
+# route.
+proc join_region {buffer loads} {
+  set groups [lsort -unique [lmap load $loads {[[lindex $load 2] getInst] getGroup}]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $buffer
+  }
+}
+
 proc centroid {sinks} {
   set sum_x 0.0
   set sum_y 0.0
@@ -68,7 +132,7 @@ proc centroid {sinks} {
     set sum_x [expr {$sum_x + [lindex $sink 0]}]
     set sum_y [expr {$sum_y + [lindex $sink 1]}]
   }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  return [legal_point [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
 # Halve {x y item} triples along the wider side until every group has at
@@ -111,28 +175,92 @@ proc sized_master {sizes count} {
   return [master_of [lindex $sizes end]]
 }
 
-# Repeat the way from a buffer at x y to every one of its {x y input}
-# children where one lies farther than FIE_TRUNK_NODE_REPEAT_UM, in as many
-# equal steps as the farthest needs, since a buffer that drives its children
-# over a long net alone breaks the clock slew limit at the farthest one. One
-# repeater halfway left 70 um to a gate 140 um away (100 ps at sign-off).
-# Every child gets the same number of repeaters, so that the branches keep
-# the same depth.
+# Points at equal steps along an L-shaped way from one point to another,
+# each moved onto a row
+proc way_points {x0 y0 x1 y1 steps vertical_first} {
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set points {}
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {(abs($dx) + abs($dy)) * $step / double($steps)}]
+    if {$vertical_first} {
+      set first [expr {min($along, abs($dy))}]
+      set x [expr {$x0 + ($dx < 0 ? -1 : 1) * ($along - $first)}]
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * $first}]
+    } else {
+      set first [expr {min($along, abs($dx))}]
+      set x [expr {$x0 + ($dx < 0 ? -1 : 1) * $first}]
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - $first)}]
+    }
+    lappend points [legal_point $x $y]
+  }
+  return $points
+}
+
+proc distance {x0 y0 x1 y1} {
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Repeat the way from a driver at x y to its {x y input} children until
+# every hop is at most FIE_CLOCK_REPEAT_UM and the first hops together at
+# most FIE_CLOCK_LOAD_UM, the sizes that keep the slew at the far end of a
+# hop within the clock limit (plan, Sizes and margins). Each repeater stands
+# on a row, and every hop is measured between the places the repeaters take,
+# since a repeater planned over a pipe was legalised 50 um away and left a
+# gate's buffer 105 um from it. Every child gets the same number of
+# repeaters, so that the branches keep the same depth.
 proc repeat_far {x y children name} {
-  set repeat [expr {$::env(FIE_TRUNK_NODE_REPEAT_UM) * [[ord::get_db_block] getDefUnits]}]
-  set farthest [tcl::mathfunc::max {*}[lmap child $children {
-    expr {abs([lindex $child 0] - $x) + abs([lindex $child 1] - $y)}}]]
-  if {$repeat <= 0 || $farthest <= $repeat} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set limit [expr {$::env(FIE_CLOCK_REPEAT_UM) * $dbu}]
+  set load_limit [expr {$::env(FIE_CLOCK_LOAD_UM) * $dbu}]
+  set distances [lmap child $children {distance $x $y [lindex $child 0] [lindex $child 1]}]
+  set farthest [tcl::mathfunc::max {*}$distances]
+  set load [tcl::mathop::+ {*}$distances]
+  if {$limit <= 0 || ($farthest <= $limit && $load <= $load_limit)} {
     return $children
   }
-  set steps [expr {int(ceil(double($farthest) / $repeat))}]
+
+  # Try more steps until every way keeps within both sizes
+  set least [expr {max(2, int(ceil(double($farthest) / $limit)), int(ceil(double($load) / $load_limit)))}]
+  for {set steps $least} {$steps <= $least + 8} {incr steps} {
+    set ways {}
+    set longest 0
+    set load 0
+    foreach child $children {
+      lassign $child child_x child_y
+      set best {}
+      foreach vertical_first {0 1} {
+        set points [way_points $x $y $child_x $child_y $steps $vertical_first]
+        set hop 0
+        set previous [list $x $y]
+        foreach point [concat $points [list [list $child_x $child_y]]] {
+          set hop [expr {max($hop, [distance {*}$previous {*}$point])}]
+          set previous $point
+        }
+        if {$best eq {} || $hop < [lindex $best 0]} {
+          set best [list $hop $points]
+        }
+      }
+      set longest [expr {max($longest, [lindex $best 0])}]
+      set load [expr {$load + [distance $x $y {*}[lindex $best 1 0]]}]
+      lappend ways [lindex $best 1]
+    }
+    if {$longest <= $limit && $load <= $load_limit} {
+      break
+    }
+  }
+  if {$longest > $limit || $load > $load_limit} {
+    error [format "clock tree: %s keeps a hop of %.1f um and a load of %.1f um with %d steps" \
+      $name [expr {$longest / double($dbu)}] [expr {$load / double($dbu)}] $steps]
+  }
+
+  # Place the repeaters from the child back to the driver
   set repeated {}
   set index 0
-  foreach child $children {
-    lassign $child child_x child_y child_input
+  foreach child $children points $ways {
+    set child_input [lindex $child 2]
     for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-      set step_x [expr {round($x + ($child_x - $x) * $step / double($steps))}]
-      set step_y [expr {round($y + ($child_y - $y) * $step / double($steps))}]
+      lassign [lindex $points [expr {$step - 1}]] step_x step_y
       set suffix [expr {$step == 1 ? "" : "_$step"}]
       lassign [new_buffer [master_of $::env(FIE_TRUNK_BUFFER)] ${name}_repeat_$index$suffix $step_x $step_y] input net
       $child_input connect $net
@@ -216,6 +344,7 @@ foreach iterm $gates {
   foreach group [split_groups $loads $::env(FIE_LEAF_SINKS) $span] {
     lassign [centroid $group] x y
     lassign [new_buffer [sized_master $::env(FIE_LEAF_BUFFER_SIZES) [llength $group]] ${name}_leaf_$index $x $y] input net
+    join_region [$input getInst] $group
     foreach load $group {
       [lindex $load 2] disconnect
       [lindex $load 2] connect $net
@@ -298,6 +427,7 @@ if {[llength $loads] > 0} {
   foreach group [split_groups $loads $::env(FIE_LEAF_SINKS) [expr {$::env(FIE_LEAF_SPAN) * $dbu}]] {
     lassign [centroid $group] x y
     lassign [new_buffer [sized_master $::env(FIE_LEAF_BUFFER_SIZES) [llength $group]] clock_registers_$index $x $y] input net
+    join_region [$input getInst] $group
     foreach load $group {
       [lindex $load 2] connect $net
     }
@@ -321,6 +451,7 @@ if {[llength $sinks] == 0} {
 proc trunk_node {sinks depth name} {
   if {$depth == 0} {
     lassign [centroid $sinks] x y
+    set sinks [repeat_far $x $y $sinks $name]
     lassign [new_buffer [master_of $::env(FIE_TAP_BUFFER)] $name $x $y] input net
     foreach sink $sinks {
       [lindex $sink 2] connect $net
@@ -357,23 +488,22 @@ set root [trunk_node $sinks $depth clock_trunk]
 # net, so that every block sees the same way from the pin
 if {[llength $blocks] > 0} {
   set core [$block getCoreArea]
-  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-  set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
-  lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_root $centre_x $centre_y] input net
-  [lindex $root 2] connect $net
+  lassign [legal_point [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]] centre_x centre_y
+  set root_children [list $root]
+
   # Feed the blocks in pairs, from a buffer halfway to each pair, so that
   # the root does not drive the whole way to every block alone
   set pins [lmap iterm $blocks {concat [pin_xy $iterm] [list $iterm]}]
   set index 0
   foreach pair [split_groups $pins 2 [expr {1000000 * $dbu}]] {
     lassign [centroid $pair] x y
-    set feed_x [expr {($x + $centre_x) / 2}]
-    set feed_y [expr {($y + $centre_y) / 2}]
+    lassign [legal_point [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]] feed_x feed_y
     lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_block_feed_$index $feed_x $feed_y] feed_input feed_net
-    $feed_input connect $net
+    lappend root_children [list $feed_x $feed_y $feed_input]
     set block_inputs {}
     foreach sink $pair {
       lassign $sink x y iterm
+      lassign [legal_point $x $y] x y
       set name "clock_block_[regsub -all {[][\\]} [[$iterm getInst] getName] {_}]"
       lassign [new_buffer [master_of $::env(FIE_BLOCK_BUFFER)] $name $x $y] block_input block_net
       $iterm disconnect
@@ -385,6 +515,12 @@ if {[llength $blocks] > 0} {
     }
     incr index
   }
+
+  # Drive the trunk and the feeds from a root buffer at the centre
+  lassign [new_buffer [master_of $::env(FIE_ROOT_BUFFER)] clock_root $centre_x $centre_y] input net
+  foreach child [repeat_far $centre_x $centre_y $root_children clock_root] {
+    [lindex $child 2] connect $net
+  }
   set root [list $centre_x $centre_y $input]
   puts [format "Clock tree: root at %.1f %.1f um, %d blocks fed from it" \
     [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] [llength $blocks]]
@@ -393,19 +529,11 @@ if {[llength $blocks] > 0} {
 # Drive the way from the pin to the root from a buffer at the pin, so that
 # the slew at the root does not depend on what drives the pin
 set pin_box [$clock_port getBBox]
-lassign [new_buffer [master_of $::env(FIE_PORT_BUFFER)] clock_port [$pin_box xCenter] [$pin_box yCenter]] input net
+lassign [legal_point [$pin_box xCenter] [$pin_box yCenter]] port_x port_y
+lassign [new_buffer [master_of $::env(FIE_PORT_BUFFER)] clock_port $port_x $port_y] input net
 $input connect $port_net
-
-# Repeat a long way to the root halfway
-lassign $root root_x root_y root_input
-set way [expr {(abs($root_x - [$pin_box xCenter]) + abs($root_y - [$pin_box yCenter])) / $dbu}]
-if {$way > $::env(FIE_TRUNK_REPEAT_UM)} {
-  lassign [new_buffer [master_of $::env(FIE_PORT_BUFFER)] clock_port_repeat \
-    [expr {($root_x + [$pin_box xCenter]) / 2}] [expr {($root_y + [$pin_box yCenter]) / 2}]] repeat_input repeat_net
-  $repeat_input connect $net
-  set net $repeat_net
-}
-$root_input connect $net
+lassign [repeat_far $port_x $port_y [list $root] clock_port] root
+[lindex $root 2] connect $net
 $port_net setSigType CLOCK
 puts [format "Clock tree: %d gates, %d blocks and %d macros, %d levels in the main tree" \
   [llength $gates] [llength $blocks] [llength $macros] $depth]
@@ -422,10 +550,12 @@ puts "Clock tree: clock nets above the leaf level on [join $trunk_layers -]"
 # Hold the tap nets to the same layers where the tool layer can set layers
 # net by net. A clock gate counts as a register, so the tap nets that reach
 # the gates fall outside the clock layer range and took 11 % of the trunk
-# onto M2-M4.
+# onto M2-M4. The long branches behind the clock gates go there too: left
+# to the router's choice, a gate's buffer reached its repeater 61 um away
+# over 135 um on M4 and M5, around the congested strip beside the store.
 set trunk_nets [list [$port_net getName]]
 foreach net [$block getNets] {
-  if {[matches_any [$net getName] {clock_trunk* clock_port* clock_root* clock_block*}]} {
+  if {[matches_any [$net getName] {clock_trunk* clock_port* clock_root* clock_block* *_buffer_net *_repeat*_net *_branch_*_net}]} {
     lappend trunk_nets [$net getName]
   }
 }

@@ -60,14 +60,17 @@ proc stage_report {stage} {
 
   # Find the worst slew anywhere in the clock network
   set network_slew 0.0
+  set network_pin none
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     foreach iterm [$net getITerms] {
-      set pin_slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin_slew [get_property [get_pins $name] slew_max]
       if {$pin_slew ne "" && $pin_slew > $network_slew} {
         set network_slew $pin_slew
+        set network_pin $name
       }
     }
   }
@@ -87,7 +90,8 @@ proc stage_report {stage} {
     [format "clock_arrival_ps %.1f %.1f %.1f %.1f" [lindex $arrivals 0] \
       [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]] [lindex $arrivals end]] \
     [format "clock_slew_ps %.1f" $slew] \
-    [format "clock_network_slew_ps %.1f" $network_slew]]
+    [format "clock_network_slew_ps %.1f" $network_slew] \
+    "clock_network_slew_pin $network_pin"]
   set report [open $::env(FIE_BUILD)/${stage}_report.txt w]
   foreach line $lines {
     puts "Report: $line"
@@ -102,4 +106,15 @@ proc stage_report {stage} {
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
   report_checks -path_delay max -group_path_count 100 -format end -digits 1 >> $paths
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+
+  # Stop a clock tree whose slew breaks the clock limit anywhere before it
+  # is routed, since sign-off reads clock tree pins against the signal limit.
+  # Global route's estimate reads clock nets about a tenth slower than the
+  # routed extraction (83.0 against 74.5 ps at release 1.1), so that stage
+  # only reports.
+  source $::env(FIE_GRADE_DIR)/grade.tcl
+  if {$stage eq "4_cts" && $network_slew > $grade_clock_transition_ps} {
+    error [format "stage report: clock slew %.1f ps at %s over the clock limit of %s ps" \
+      $network_slew $network_pin $grade_clock_transition_ps]
+  }
 }
