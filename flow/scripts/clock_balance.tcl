@@ -72,6 +72,9 @@ proc pad_pin {inst output count name master} {
   set nets {}
   for {set index 0} {$index < $count} {incr index} {
     set pad [odb::dbInst_create [ord::get_db_block] $master ${name}_$index]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $pad
+    }
     set pad_net [odb::dbNet_create [ord::get_db_block] ${name}_${index}_net]
     $pad_net setSigType CLOCK
     $iterm disconnect
@@ -344,5 +347,54 @@ if {[info exists ::env(FIE_PORT_SKEW_PORTS)] && $::env(FIE_PORT_SKEW_PORTS) ne "
   if {$padded > 0} {
     detailed_placement
     estimate_parasitics -placement
+  }
+
+  # Check the capture registers of each window's inputs against the mean of
+  # the registers, by late arrival at the slow corner and early arrival at
+  # the fast one, since the port budgets count from the mean at both
+  if {[info exists ::env(FIE_PORT_CAPTURE_WINDOW_PS)]} {
+    set late_times {}
+    set early_times {}
+    foreach pin [all_registers -clock [get_clocks $::env(FIE_TRUNK_CLOCK)] -clock_pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend late_times [get_property $pin arrival_max_rise]
+      lappend early_times [get_property $pin arrival_min_rise]
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}$late_times] / [llength $late_times]}]
+    set early_mean [expr {[tcl::mathop::+ {*}$early_times] / [llength $early_times]}]
+    foreach {pattern low high} $::env(FIE_PORT_CAPTURE_WINDOW_PS) {
+      set pattern_inputs [lmap port $inputs {expr {[string match $pattern [get_full_name $port]] ? $port : [continue]}}]
+      set late {}
+      set early {}
+      foreach cell [get_fanout -from $pattern_inputs -endpoints_only -only_cells -flat] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst getMaster] eq "NULL"} {
+          continue
+        }
+        set clock_pin [clock_pin_of $inst]
+        if {$clock_pin eq "NULL" || [matches_any [[$inst getMaster] getName] $::env(FIE_CLOCK_GATE_PATTERN)]} {
+          continue
+        }
+        set pin [get_pins "[$inst getName]/[[$clock_pin getMTerm] getName]"]
+        lappend late [expr {[get_property $pin arrival_max_rise] - $late_mean}]
+        lappend early [expr {[get_property $pin arrival_min_rise] - $early_mean}]
+      }
+      if {[llength $late] == 0} {
+        error "clock balance: no capture registers behind $pattern"
+      }
+      set late_offset [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+      set early_offset [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+      puts [format "Clock balance: %d capture registers of %s at %+.1f ps (SS, late) and %+.1f ps (FF, early) from the mean, window %s to %s ps" \
+        [llength $late] $pattern $late_offset $early_offset $low $high]
+      foreach offset [list $late_offset $early_offset] {
+        if {$offset < $low || $offset > $high} {
+          error [format "clock balance: capture registers of %s at %+.1f ps from the mean, outside %s to %s ps" \
+            $pattern $offset $low $high]
+        }
+      }
+    }
   }
 }

@@ -45,17 +45,14 @@ export FIE_PORT_REGIONS = grid_* north part_* west force_* east
 export FIE_PORT_DEPTH ?= 20
 export FIE_PORT_LEVELS ?= 2
 
-# Clock the registers on the links' port paths near the mean arrival, and
-# those that only capture from inputs 15 ps after it
+# Clock the registers on the links' port paths near the mean arrival, the
+# grid link's capture registers at it, and other capture registers 15 ps
+# after it. The clock tree stage stops when the grid link's capture
+# registers lie outside the plan's window around the mean at SS or FF (plan,
+# Sizes and margins, Port budgets).
 export FIE_PORT_SKEW_PORTS = grid_* part_* force_*
-# The grid link's capture registers came out 74 ps before the mean at SS on
-# the routed compact top against their aim of 15 ps after it at the clock
-# tree, where their long branch from the trunk to the north edge is
-# estimated slower than its route on M6 and M7, and the grid inputs missed
-# setup by 4 to 6 ps with the hold buffers that FF needs. Aimed at 90 ps,
-# they came out 55 ps after the mean, over the 45 ps that sign-off allows
-# port registers. They aim at 55 ps.
-export FIE_PORT_CAPTURE_LATE_PS = grid_* 55 * 15
+export FIE_PORT_CAPTURE_LATE_PS = grid_* 0 * 15
+export FIE_PORT_CAPTURE_WINDOW_PS = grid_* -15 20
 
 # Pins: horizontal layers on the west and east edges, vertical ones north and south
 export IO_PLACER_H = M4 M6
@@ -70,11 +67,6 @@ export MAX_ROUTING_LAYER = M7
 export FIE_TRUNK_BLOCKS = $(FIE_PIPE)
 export FIE_TAP_SINKS = 6
 export FIE_BLOCK_LATENCY_PS = $(shell awk '$$1 == "clock_arrival_mean_ps" {print $$2}' $(FIE_ROOT)/build/fie_pipe/6_final_report.txt 2>/dev/null)
-
-# Repeat the way from a clock buffer to every sink more than 60 um away. At
-# 80 um, and with the pipes' feeds unrepeated, six clock pins read 50 to 74 ps
-# at global route.
-export FIE_TRUNK_NODE_REPEAT_UM = 60
 
 # Pad a short branch above its clock gate, not below it. Padded below, a gate
 # over few registers was clocked 300 ps before the registers that compute its
