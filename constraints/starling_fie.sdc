@@ -58,15 +58,6 @@ set_load 10 [all_outputs]
 # Derates and design rules
 source [file join $fie_grade_dir $fie_age.sdc]
 
-# Time the hardened pipes by their views as given in the layout flow. The
-# views were written with the aged derates, which would otherwise apply a
-# second time. Sign-off reads the layout flat and has no pipe cell here.
-if {$fie_mode eq "flow" && [info exists ::env(FIE_PIPE)]} {
-  set fie_pipe_cells [get_lib_cells */$::env(FIE_PIPE)]
-  set_timing_derate -cell_delay -early 1.0 $fie_pipe_cells
-  set_timing_derate -cell_delay -late 1.0 $fie_pipe_cells
-}
-
 # Port budget helper
 source /opt/signoff/sdc.tcl
 

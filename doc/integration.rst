@@ -44,7 +44,10 @@ table gives the target that builds each group of files alone.
        free so that the shift arcs are kept. The views are written without
        port drivers, which a timing model would count into every arc of the
        clock port; time your own drivers against them. The pipe's six views
-       come from ``make abstract-pipe``.
+       come from ``make abstract-pipe``. Their delay arcs are nominal, while
+       their input checks already hold the mode's derates, so give the pipe
+       cells the cell delay derates of the mode (late 1.113 aged and 1.05
+       fresh, early 0.95), as the block's own timing and sign-off do.
    * - netlist
      - ``starling_fie.v``, ``fie_pipe/fie_pipe.v``
      - ``make handoff-views``
@@ -98,8 +101,8 @@ would take slow delays and hide hold misses.
      - The routed pipe and its ``6_final.spef``, ``constraints/fie_pipe.sdc``
    * - ``starling_fie``
      - The routed top after its ECO and its ``6_final.spef``, the pipe's view
-       of the same corner and age (``fie_pipe_<corner>_<age>.lib``),
-       ``constraints/starling_fie.sdc``
+       of the same corner and age (``fie_pipe_<corner>_<age>.lib``) with the
+       mode's cell delay derates, ``constraints/starling_fie.sdc``
    * - flat
      - The routed netlists of the top and the pipe, the top's parasitics and
        the pipe's under each of the four instances, the top's constraints

@@ -46,15 +46,6 @@ if {$kind eq "views"} {
   puts "Handoff: $::fie_drivers_skipped set_driving_cell commands left out"
   set_propagated_clock [all_clocks]
 
-  # Time each pipe by its view as given, since the view was written with
-  # this age's derates and would otherwise take them twice
-  if {[info exists ::env(FIE_PIPE)]} {
-    set pipes [get_cells -filter "ref_name == $::env(FIE_PIPE)" *]
-    set_timing_derate -cell_delay -early 1.0 $pipes
-    set_timing_derate -cell_delay -late 1.0 $pipes
-    puts "Handoff: [llength $pipes] pipes timed by their views as given"
-  }
-
   # Keep the shift arcs as well; the chip sets the mode at scan_en
   unset_case_analysis [get_ports $::env(FIE_SCAN_ENABLE)]
   read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -55,15 +55,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Time each pipe by its view as given, since the view was written with this
-# mode's derates and would otherwise take them twice
-if {[info exists ::env(FIE_PIPE)]} {
-  set pipes [get_cells -filter "ref_name == $::env(FIE_PIPE)" *]
-  set_timing_derate -cell_delay -early 1.0 $pipes
-  set_timing_derate -cell_delay -late 1.0 $pipes
-  puts "Timing summary: [llength $pipes] pipes timed by their views as given"
-}
-
 # Read the parasitics again, since the port budgets asked for clock
 # arrivals before the port loads were set
 read_spef $spef
