@@ -74,6 +74,8 @@ export HOLD_SLACK_MARGIN ?= 12
 # Timing ECO on the routed database, which repairs on extracted wires
 export FIE_ECO_SETUP_MARGIN ?= 5
 export FIE_ECO_HOLD_MARGIN ?= 5
+# The most that one hold buffer (BUFx2 to BUFx4) gives at FF
+export FIE_ECO_HOLD_BUFFER_PS ?= 20
 
 # Routing
 # Repair slew with a margin at global route alone, since a weak full-adder

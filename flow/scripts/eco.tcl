@@ -102,6 +102,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $swapped registers that capture link inputs, and $swapped_buffers buffers before them, now SLVT"
 
+# Take out hold buffers that the routed wires show unneeded on paths short of
+# the setup margin, one a path in each round, while hold keeps its margin and
+# one buffer's delay at FF. Put in on the estimates of earlier stages, three
+# on the grid link's ready output took 119 ps at SS while its hold at FF kept
+# 42.9 ps, and flat timing missed setup there by 3.3 ps.
+set hold_floor [expr {$::env(FIE_ECO_HOLD_MARGIN) + $::env(FIE_ECO_HOLD_BUFFER_PS)}]
+set removed 0
+for {set round 0} {$round < 3} {incr round} {
+  set removable {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(FIE_ECO_SETUP_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]] \
+          || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold >= $hold_floor && $name ni $removable} {
+        lappend removable $name
+        break
+      }
+    }
+  }
+  if {[llength $removable] == 0} {
+    break
+  }
+  remove_buffers $removable
+  incr removed [llength $removable]
+}
+puts "ECO: $removed hold buffers taken out of paths short of the setup margin"
+slack_line "hold buffers taken out"
+
 # A tool's own repair settings, where the tool layer gives them
 if {[info exists ::env(FIE_ECO_REPAIR_TCL)] && $::env(FIE_ECO_REPAIR_TCL) ne ""} {
   source $::env(FIE_ECO_REPAIR_TCL)
