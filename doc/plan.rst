@@ -408,6 +408,74 @@ input flops see the same skew as a hold requirement, because the minimum
 input delay is zero. Their hold padding fits in the 276 ps that the input path
 leaves.
 
+The timer counts each budget from a register near the mean, with that
+register's own derated arrival, late for setup and early for hold. Every ps
+of lateness of the capture registers therefore costs hold at FF, which hold
+buffers repair at about 2.1 ps of SS delay each, while every ps of
+earliness costs one ps of setup at SS. The grid link's capture registers are
+aimed at the mean (``FIE_PORT_CAPTURE_LATE_PS``), and the clock tree stage
+stops when their mean arrival lies outside 15 ps before to 20 ps after the
+block's mean at SS or FF (``FIE_PORT_CAPTURE_WINDOW_PS``). The lower bound
+allows for the balance, which pads in steps of 30 ps and leaves a branch
+within 10 ps of its aim. Release 1.1 aimed them 55 ps late, read from one
+routed layout, and its ten hold buffers took 26 ps of the window from
+release 1.0.
+
+Clock drivers
+~~~~~~~~~~~~~
+
+Every driver in a clock tree, from the port buffer through the trunk, the
+clock gates' buffers and branches to the leaf buffers, must keep the slew at
+each of its loads within the 50 ps clock limit at SS. The flow sizes this by
+two distances, which the clock tree script applies to every driver at both
+levels: the longest hop from a driver to one load, and the sum of the hops to
+all its loads. Hops are measured between the rows where the buffers stand,
+because a buffer planned over a macro is legalized to the nearest row.
+
+The slew at the far end of a hop of length l is taken as the driver's output
+slew and the wire's own slew added in quadrature, the wire's slew being 2.2
+times its Elmore delay r c l²/2 + r l C, where C is the load's input
+capacitance. Cell slews are the same fresh and aged, since the aged derates
+act on delays.
+
+==========================================  ==========================================  ==========
+quantity                                    derivation                                  value
+==========================================  ==========================================  ==========
+clock wire resistance r                     sign-off extraction at SS, pipe clock nets  23 ohm/um
+clock wire capacitance c                    sign-off extraction at SS, top clock nets   0.14 fF/um
+load pin capacitance C                      ``BUFx24`` input                            2.3 fF
+slew aimed at the far load                  limit less 5 ps of extraction difference    40 ps
+                                            and 5 ps for the estimate's error
+driver output slew                          ``BUFx24`` at SS into 30 fF, release 1.1    20 ps
+wire slew left                              square root of 40² - 20²                    34.6 ps
+longest hop, routed                         2.2 (0.00161 l² + 0.053 l) = 34.6 ps        84 um
+repeat distance (``FIE_CLOCK_REPEAT_UM``)   routed hop less 5% for the route's corners  80 um
+load of one driver (``FIE_CLOCK_LOAD_UM``)  three hops of 80 um                         240 um
+==========================================  ==========================================  ==========
+
+The resistance is the larger of the two levels' (the top's clock nets read
+19.2 ohm/um on M6 and M7, the pipe's 22.9 ohm/um on M5 and M6, vias
+included), the capacitance the larger as well (0.141 and 0.119 fF/um). Every
+driver that the distances apply to is a ``BUFx24``: the port and root
+buffers, the trunk nodes, taps and repeaters, and the clock gates' buffers
+and branches. Its slew is read from release 1.1's routed trees, where the
+gates' ``BUFx24`` buffers gave 19 to 20 ps into 22 to 29 fF, and
+``BUFx16f`` trunk drivers with 227 to 230 um to their loads 25 to 30 ps,
+so a ``BUFx24`` stays near 20 ps with 240 um of hops. A lumped load gives
+more, because the wire's resistance shields the driver. Against release 1.1 the estimate reads the pipe's root (70 um) at
+38 ps for 40.0 ps measured, and a top trunk node (98 um) at 52 ps for
+42.2 ps.
+
+Release 1.1 planned its repeaters at 60 um but placed a clock gate's buffer
+at the centre of its branches, which lay over an east pipe, and a repeater
+on the straight line to the far branch, which also lay over the pipe. Both
+were legalized to rows 31 and 50 um away, and the buffer then drove a hop of
+105 um (139 um routed) at 74.5 ps. The clock tree stage now stops when any
+pin of a clock net reads more than 50 ps on the stage's parasitics. Global
+route only reports the figure, since its estimate reads clock nets about a
+tenth slower than the routed extraction, and the target check reads every
+clock pin on sign-off's extraction.
+
 Grid store
 ~~~~~~~~~~
 
@@ -479,14 +547,14 @@ Only M7 crosses a pipe, and M7 runs vertically. The particle and force links
 must therefore cross the die east to west inside the 10.8 um channels, with
 their pins on the edge within the channel's height.
 
-=============================  ==================================  ==================================
-item                           signals                             room
-=============================  ==================================  ==================================
-particle link, west channel    67 (64 data, valid, last, ready)    225 M4 and 145 M6 tracks in 10.8 um
-force link, east channel       130 (128 data, valid, ready)        225 M4 and 145 M6 tracks in 10.8 um
-pipe pins, inner edge          279 with 5 scan chains              2,503 M4 tracks in 120.15 um
-store SRAM pins, one edge      139 signal pins at a 0.288 um pitch  60 M3 and 45 M5 tracks in a lane
-=============================  ==================================  ==================================
+===========================  ===================================  ===================================
+item                         signals                              room
+===========================  ===================================  ===================================
+particle link, west channel  67 (64 data, valid, last, ready)     225 M4 and 145 M6 tracks in 10.8 um
+force link, east channel     130 (128 data, valid, ready)         225 M4 and 145 M6 tracks in 10.8 um
+pipe pins, inner edge        279 with 5 scan chains               2,503 M4 tracks in 120.15 um
+store SRAM pins, one edge    139 signal pins at a 0.288 um pitch  60 M3 and 45 M5 tracks in a lane
+===========================  ===================================  ===================================
 
 The force link is the tightest. Its 130 pins on M4 and M6 take about one
 track in three, and the channel also holds the merger's output registers.
