@@ -106,14 +106,24 @@ puts "ECO: $swapped registers that capture link inputs, and $swapped_buffers buf
 # the setup margin, one a path in each round, while hold keeps its margin and
 # one buffer's delay at FF. Put in on the estimates of earlier stages, three
 # on the grid link's ready output took 119 ps at SS while its hold at FF kept
-# 42.9 ps, and flat timing missed setup there by 3.3 ps.
+# 42.9 ps, and flat timing missed setup there by 3.3 ps. A port path counts
+# as short by a wider margin, since flat timing takes the mean over the
+# pipes' registers too and read the port paths up to 14 ps worse than the
+# top alone.
 set hold_floor [expr {$::env(FIE_ECO_HOLD_MARGIN) + $::env(FIE_ECO_HOLD_BUFFER_PS)}]
+set port_margin [expr {$::env(FIE_ECO_SETUP_MARGIN) + $::env(FIE_ECO_PORT_FLAT_PS)}]
 set removed 0
 for {set round 0} {$round < 3} {incr round} {
   set removable {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $::env(FIE_ECO_SETUP_MARGIN)] {
-    foreach pin [[$path_end path] pins] {
+      -slack_max $port_margin] {
+    set pins [[$path_end path] pins]
+    set ends [list [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+    set port_path [expr {[llength [get_ports -quiet $ends]] > 0}]
+    if {!$port_path && [$path_end slack] * 1e12 > $::env(FIE_ECO_SETUP_MARGIN)} {
+      continue
+    }
+    foreach pin $pins {
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]] \

@@ -86,3 +86,7 @@ export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 # reset paths to the ready outputs 8 ps better than sign-off on the compact
 # top (part_ready -1.7 ps against -10.1 ps)
 export FIE_ECO_SETUP_MARGIN = 12
+
+# Timing ECO: hold buffers come out of port paths within 15 ps more of setup
+# margin, by which flat timing read them worse than the top alone
+export FIE_ECO_PORT_FLAT_PS = 15
