@@ -33,6 +33,42 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Move the clock tree's strongest buffers at least FIE_ECO_CLOCK_ROW_END_UM
+# from a row's end. A rail's end beside a macro is fed from one side only,
+# and a trunk node 0.9 um from the end of a row beside an east pipe read
+# 7.1 mV (1.01 %) of static drop at sign-off (run 31).
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+set row_end [expr {round($::env(FIE_ECO_CLOCK_ROW_END_UM) * [$block getDefUnits])}]
+set moved_clock 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $::env(FIE_ECO_CLOCK_ROW_END_CELLS)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![dict exists $row_spans $y]} {
+    continue
+  }
+  foreach span [dict get $row_spans $y] {
+    lassign $span x0 x1 site
+    set width [$master getWidth]
+    if {$x < $x0 || $x + $width > $x1 || $x1 - $x0 < 2 * $row_end + $width} {
+      continue
+    }
+    set inward [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
+    set inward [expr {$x0 + int(round(double($inward - $x0) / $site)) * $site}]
+    if {$inward != $x} {
+      $inst setLocation $inward $y
+      incr moved_clock
+    }
+  }
+}
+puts "ECO: $moved_clock clock buffers moved from the ends of their rows"
+
 # Repair setup, then hold, on the extracted wires
 remove_fillers
 global_route -start_incremental

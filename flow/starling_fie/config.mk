@@ -90,3 +90,7 @@ export FIE_ECO_SETUP_MARGIN = 12
 # Timing ECO: hold buffers come out of port paths within 15 ps more of setup
 # margin, by which flat timing read them worse than the top alone
 export FIE_ECO_PORT_FLAT_PS = 15
+
+# Timing ECO: the clock tree's BUFx24 cells stand 3 um or more from a row's end
+export FIE_ECO_CLOCK_ROW_END_UM = 3
+export FIE_ECO_CLOCK_ROW_END_CELLS = BUFx24_ASAP7_75t_SL
