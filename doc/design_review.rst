@@ -4,8 +4,8 @@ Starling-FIE design review
 Before design work, concrete cases were worked through the plan to break it,
 and the table lists each fault found with its failing case, the fix made to
 the plan and the test or run that covers it. A second review of the plan after
-RTL freeze added R12 to R14, and a review of the compact outline of release
-1.1 added R15 to R28.
+RTL freeze added R12 to R14, a review of the compact outline of release
+1.1 added R15 to R28, and the fix release 1.1.1 added R29 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +321,84 @@ RTL freeze added R12 to R14, and a review of the compact outline of release
        VSS). Every column strap now has its stacks (196 cuts a strap).
      - Via count per column strap on the floorplan, sign-off ir check of the
        top (run record 014).
+   * - R29
+     - No check read the slew inside a clock tree. The target check had no
+       such row, sign-off's clocks check reads register clock pins at TT,
+       and its electrical check holds a tree's pins to the 90 ps signal
+       limit, so a repeater's input at 74.5 ps passed release 1.1.
+     - serious
+     - A row of the target check reads every pin of every clock network at
+       SS, TT and FF, fresh and aged, for the pipe, the top and the flat
+       block, on sign-off's netlists and extraction, against the
+       specification's 50 ps.
+     - Clock slew row of the target check (``make clock-slew``), its tests
+       in ``tests/test_check_targets.py``, and its failing line on the
+       release 1.1 layout (run record 015).
+   * - R30
+     - The clock tree planned a gate's buffer at the centre of its branches
+       and its repeaters on the straight way to them. Both lay over an east
+       pipe, were legalized 31 and 50 um away, and the buffer drove a hop
+       of 105 um (139 um routed) at 74.5 ps at SS.
+     - serious
+     - Every planned buffer stands on a row before its hops are measured,
+       repeaters follow an L-shaped way in equal steps, and every driver
+       keeps its hops to 80 um and 240 um together (plan, Sizes and
+       margins, Clock drivers). The clock tree stage stops on a clock pin
+       over 50 ps.
+     - Stage reports of both levels (``clock_network_slew_ps``), clock slew
+       row (runs 30 and 31).
+   * - R31
+     - Leaf buffers of the force link's port registers were legalized 35 um
+       outside the port region, and the registers' clock pins read 126 ps
+       at global route on a trial layout.
+     - serious
+     - A leaf buffer joins the region of its registers, and a balance pad
+       the region of the branch it delays.
+     - Stage reports, clock slew row (runs 30 and 31).
+   * - R32
+     - The grid link's capture registers were aimed 55 ps after the mean, a
+       figure read from one routed layout. Ten hold buffers then took 26 ps
+       of the link's window, which fell to 10 ps.
+     - serious
+     - The registers aim at the mean, and the clock tree stage stops when
+       their mean arrival lies outside 15 ps before to 20 ps after the
+       block's mean at SS or FF (plan, Sizes and margins, Port budgets).
+     - Clock tree log of the top, window table of run record 015.
+   * - R33
+     - The pipe's views hold nominal delay arcs and derated input checks,
+       but the top's flow, its timing summaries and its hand-off views set
+       the pipe cells' derates to 1.0. A pipe output's clock-to-output read
+       44 ps early at SS and 12 ps late at FF, and boundary paths up to
+       45 ps better than flat timing.
+     - serious
+     - The top derates the views like any cell, as sign-off does, and the
+       integration notes say so.
+     - Boundary paths of run record 015 against flat timing.
+   * - R34
+     - Flat timing takes the block's mean over the pipes' registers too,
+       86% of all, and read the grid link's ready output 14 ps worse than
+       the top alone, where hold buffers from earlier estimates stayed in
+       (flat setup -3.4 ps).
+     - moderate
+     - The ECO takes hold buffers that the routed timing shows unneeded out
+       of paths short of its setup margin, and of port paths within 15 ps
+       more.
+     - Flat timing of ``make signoff`` (runs 30 and 31).
+   * - R35
+     - The top's global route overflows at the east store SRAMs' pin edge,
+       inside the SRAM where only M6 crosses, and at the west edge of the
+       force link's port region.
+     - minor
+     - Open. The router clears it, and every SRAM pin has its guide. Three
+       changes are in run record 015.
+     - Global route report of the top (``overflow``).
+   * - R36
+     - A ``BUFx24`` trunk node of the new tree stood 0.9 um from the end of a
+       row beside an east pipe, where the rail is fed from one side only,
+       and read 7.1 mV of static drop on VDD (1.0147%, run 31), against
+       1.9 mV there at release 1.1.
+     - serious
+     - The ECO moves each ``BUFx24`` of the clock tree whose row ends at a
+       pipe at least 3 um from that end, or to the middle of a shorter row,
+       trading places with the cells there (ten cells).
+     - Sign-off's ir check of the top (run 33).

@@ -290,6 +290,46 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 158
      - 0
      - 4,883
+   * - 30
+     - fie_pipe
+     - b9ffe9c
+     - sign-off, PASS (record, release 1.1.1)
+     - +16.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 6,524
+   * - 31
+     - starling_fie
+     - b9ffe9c
+     - sign-off, FAIL on static IR drop (record, release 1.1.1)
+     - +10.8
+     - 0
+     - +9.8
+     - 59
+     - 0
+     - 4,886
+   * - 32
+     - fie_pipe
+     - 501d73a
+     - sign-off, PASS (record, release 1.1.1)
+     - +16.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 6,524
+   * - 33
+     - starling_fie
+     - 501d73a
+     - sign-off, PASS (record, release 1.1.1)
+     - +9.4
+     - 0
+     - +9.5
+     - 59
+     - 0
+     - 4,888
 
 Records
 -------
@@ -320,3 +360,6 @@ Records
 - ``014_compact.rst``: the compact outline of release 1.1, its review, the
   power grid and timing fixes on it, the recorded sign-off and the release
   from a fresh clone.
+- ``015_fix_release.rst``: release 1.1.1, with the clock slew row of the
+  target check, the clock tree's derived hops, the grid link's window, the
+  pipe's views at the top, the top's global route and the recorded sign-off.
