@@ -61,6 +61,28 @@ layout were the force link's, legalized 35 um outside the region, and read
 126 ps at global route. The clock tree stage stops on any clock pin over
 50 ps.
 
+The stage reports of run 33 read the worst clock pin at the clock tree stage
+and at global route, on the stages' own parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - clock tree stage
+     - global route
+   * - ``fie_pipe``
+     - 44.7 ps at ``clock_trunk_2/A``
+     - 46.6 ps at ``clock_trunk_2/A``
+   * - ``starling_fie``
+     - 43.2 ps at ``clock_trunk_repeat_0/A``
+     - 54.0 ps at ``clock_trunk_repeat_0/A``
+
+Sign-off's extraction then reads 40.4 ps and 48.8 ps at the same pins. The
+global route estimate reads clock nets about a tenth slower than the routed
+extraction (83.0 against 74.5 ps at release 1.1), so only the clock tree
+stage stops on the limit.
+
 Hops of 60 um with 150 um of load per driver were also tried: the top's
 trunk then read 51.6 to 56.4 ps at global route and the pipe's mean latency
 rose by 39 ps.
