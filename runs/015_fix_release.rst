@@ -1,4 +1,4 @@
-Runs 30 to 33: release 1.1.1
+Runs 30 to 35: release 1.1.1
 ============================
 
 Release 1.1 (commit e787ca5, runs 28 and 29) met the compact outline, but
@@ -6,7 +6,7 @@ its hand-off timing summary marked the top and the flat top VIOLATED on the
 slew of one clock tree pin, and the outline had taken most of the grid
 link's timing window. This record covers the fixes of release 1.1.1 on the
 same outline, RTL and constraints' budgets, the recorded sign-off of both
-levels (runs 30 to 33). The release run from a fresh clone is still to come.
+levels (runs 30 to 33) and the release from a fresh clone (runs 34 and 35).
 The locked limits, the testbench and its data are unchanged. The top's
 constraints lost their flow-only block that set the pipe cells' derates to
 1.0, and the top's synthesis, which reads them, now gives 15,575 cells
@@ -325,8 +325,9 @@ SIGNOFF_FLAGS=--record`` on a fresh clone with an empty build folder and
 passed all 12 steps in 74 minutes: both levels SIGNOFF PASS, scan shift
 through all 25 chains, the four-state runs, flat timing in 12 of 12 mode
 and corner runs, the clock slew row in 18 of 18 sessions and the target
-check. The release run from a fresh clone, with the release bars, and
-``make handoff`` after it were not made yet.
+check. The release run from a fresh clone of commit f4b1071 then passed all
+12 steps of ``make signoff`` with the release bars in 65 minutes, runs 34
+and 35 SIGNOFF PASS with the figures of runs 32 and 33. ``make handoff`` after it had not finished when this was written.
 
 Release 1.1 is runs 28 and 29 at commit e787ca5, release 1.1.1 runs 32 and
 33. Buffer counts and cell area come from the final DEF (cells, not

@@ -330,6 +330,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 59
      - 0
      - 4,888
+   * - 34
+     - fie_pipe
+     - f4b1071
+     - sign-off, PASS (release 1.1.1)
+     - +16.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 6,524
+   * - 35
+     - starling_fie
+     - f4b1071
+     - sign-off, PASS (release 1.1.1)
+     - +9.4
+     - 0
+     - +9.5
+     - 59
+     - 0
+     - 4,888
 
 Records
 -------
@@ -362,4 +382,5 @@ Records
   from a fresh clone.
 - ``015_fix_release.rst``: release 1.1.1, with the clock slew row of the
   target check, the clock tree's derived hops, the grid link's window, the
-  pipe's views at the top, the top's global route and the recorded sign-off.
+  pipe's views at the top, the top's global route, the recorded sign-off and
+  the release from a fresh clone.
