@@ -382,7 +382,7 @@ handoff-clock-wires: $(HANDOFF_CLOCK_WIRES)
 handoff-views: $(HANDOFF)/starling_fie.lef
 
 # The views first, since their rule empties the folder
-handoff: handoff-views handoff-timing handoff-clock-wires
+handoff: handoff-views handoff-timing handoff-clock-wires handoff-power
 .NOTPARALLEL: handoff
 .PHONY: handoff handoff-views handoff-timing handoff-clock-wires test-timing-summary
 
@@ -403,3 +403,8 @@ FORCE:
 # Own checks and CI
 include checks.mk
 include flat.mk
+
+# Power: breakdown, leakage by corner and idle bus toggles
+include power.mk
+include leakage.mk
+include idle.mk
