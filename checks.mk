@@ -175,7 +175,8 @@ test-xcheck:
 CI_STEPS ?= signoff-ci grade place-pipe:grade equiv-pipe:place-pipe early-pipe:place-pipe \
   synth-top-placed-pipe:place-pipe early-top-placed-pipe:synth-top-placed-pipe floorplan-pipe:place-pipe \
   scan-pipe:place-pipe xcheck \
-  test-grade test-floorplan:place-pipe test-scan:place-pipe test-xcheck
+  test-grade test-floorplan:place-pipe test-scan:place-pipe test-xcheck \
+  test-power-breakdown test-leakage test-idle-toggles
 CI_OVERRIDES := TOOL_THREADS=$(CHECK_THREADS) NUM_CORES=$(CHECK_THREADS) CHECK_THREADS=$(CHECK_THREADS)
 
 ci:
@@ -191,7 +192,8 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
   signoff-pipe:final-pipe signoff-top:final-top scan-pipe-routed:final-pipe scan-top-routed:final-top xcheck \
-  flat-timing-signed:signoff-top clock-slew:signoff-top check-targets:signoff-top
+  flat-timing-signed:signoff-top clock-slew:signoff-top check-targets:signoff-top \
+  power-breakdown:signoff-top leakage:signoff-top
 
 signoff-pipe:
 	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
