@@ -408,3 +408,4 @@ include flat.mk
 include power.mk
 include leakage.mk
 include idle.mk
+include port_window.mk

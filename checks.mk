@@ -176,7 +176,7 @@ CI_STEPS ?= signoff-ci grade place-pipe:grade equiv-pipe:place-pipe early-pipe:p
   synth-top-placed-pipe:place-pipe early-top-placed-pipe:synth-top-placed-pipe floorplan-pipe:place-pipe \
   scan-pipe:place-pipe xcheck \
   test-grade test-floorplan:place-pipe test-scan:place-pipe test-xcheck \
-  test-power-breakdown test-leakage test-idle-toggles
+  test-power-breakdown test-leakage test-idle-toggles test-port-window
 CI_OVERRIDES := TOOL_THREADS=$(CHECK_THREADS) NUM_CORES=$(CHECK_THREADS) CHECK_THREADS=$(CHECK_THREADS)
 
 ci:
@@ -193,7 +193,7 @@ SIGNOFF_OVERRIDES := TOOL_THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS
 SIGNOFF_STEPS ?= grade final-pipe:grade abstract-pipe:final-pipe final-top:abstract-pipe \
   signoff-pipe:final-pipe signoff-top:final-top scan-pipe-routed:final-pipe scan-top-routed:final-top xcheck \
   flat-timing-signed:signoff-top clock-slew:signoff-top check-targets:signoff-top \
-  power-breakdown:signoff-top leakage:signoff-top
+  power-breakdown:signoff-top leakage:signoff-top port-window:signoff-top
 
 signoff-pipe:
 	signoff run signoff/fie_pipe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
