@@ -476,6 +476,72 @@ route only reports the figure, since its estimate reads clock nets about a
 tenth slower than the routed extraction, and the target check reads every
 clock pin on sign-off's extraction.
 
+Power
+~~~~~
+
+Power is measured on the sustained workload of the testbench (17,826 ns at
+1.1 GHz, 1,152 particles) by sign-off's power check at TT, and broken down by
+``scripts/power_breakdown.py`` (``make power-breakdown``). A level's own
+logic is its ``power_mw`` less 4 mW for each SRAM and, at the top, less the
+four pipes at the pipe's figure. Sign-off adds the 4 mW to each SRAM's own
+Liberty power, so the own logic still holds the SRAMs' Liberty power. That
+power is almost all internal power of the clock pin: the view gives 1.345 pJ
+on each clock edge whatever ``ce_in`` is, 2.96 mW for a free-running SRAM.
+
+Release 1.1.1 (runs 32 and 33) gives the starting point. Figures in mW.
+
+==========================================  ==========  ==========
+item                                        pipe        top
+==========================================  ==========  ==========
+own logic                                   23.43       63.54
+SRAMs' Liberty power                        9.33        49.68
+clock tree drivers and repeaters            3.44        7.14
+of which balance pads (``BUFx4``)           0.31        2.39
+of which ``BUFx24`` drivers                 0.83        2.80
+registers                                   4.19        2.09
+timing repair buffers                       2.28        2.26
+hold buffers                                0.10        0.57
+leakage of standard cells                   0.15        0.14
+==========================================  ==========  ==========
+
+Each lever's share follows from these figures and the activity of the
+workload. The ``ce_in`` duty is 4.4% at the particle buffer's SRAM, 52% at
+each plane ring SRAM and 12.5 to 15.6% at the grid store's SRAMs.
+
+======================================  ============================================  ==========  ==========
+lever                                   derivation                                    pipe        top
+======================================  ============================================  ==========  ==========
+SRAM clock gated by its chip enable     2.96 mW x (1 - duty), each SRAM               5.69        40.7
+balance pads as delay cells             pad power x (1 - 0.29 / 1.40 fJ a cycle)      0.1         1.9
+trunk drivers sized to their load       ``BUFx24`` power x (1 - 4.18 / 7.68 fJ)       0.4         1.3
+threshold flavor swapped by slack       at most the leakage of standard cells         0.15        0.14
+fewer hold buffers at the top           at most the hold buffers' power               0.10        0.57
+data held while its valid is low        at most the links' edge registers             0           0.2
+aim, 15% of the own logic                                                             3.5         9.5
+======================================  ============================================  ==========  ==========
+
+Gating the SRAMs' clocks meets the aim at both levels by itself (24% of
+the pipe's own logic, 64% of the top's). Each SRAM gets a clock gate in its
+wrapper, enabled by its chip enable, so the macro sees no edge in a cycle
+that does not select it. The gate of a macro stands at the trunk's leaf level
+beside the macro's clock pin, as the macro's own clock buffer did, and the
+balance leaves it out, since the read paths from the grid store were closed
+with the SRAMs' early clock. Balanced with the registers, the top's store
+would have lost up to 123 ps of setup on its read paths.
+
+The other levers are left out. Delay cells as balance pads were tried and
+failed: an ``HB2xp67`` chain takes 31 ps a pad at SS aged where the balance
+counts 30, its last pad into a gate's clock pin 43 ps with up to 51 ps of
+slew, and its delay shrinks more from SS to FF than a ``BUFx4``'s (0.58
+against 0.64 of the SS delay). The padded branches then clocked about 10 ps
+earlier at FF than the registers they were balanced to, and the top's FF
+hold at global route fell to -20.7 ps on a grid link register with 8.8 ps of
+setup (``runs/016_power.rst``). The trunk drivers are at their hop limit (see
+`Clock drivers`_), and a smaller driver would take the top's worst clock pin
+past its 1.2 ps of margin. The leakage of the standard cells, the hold
+buffers and the links' edge registers are each under 1% of a level's own
+logic at TT.
+
 Grid store
 ~~~~~~~~~~
 
