@@ -5,7 +5,8 @@ Before design work, concrete cases were worked through the plan to break it,
 and the table lists each fault found with its failing case, the fix made to
 the plan and the test or run that covers it. A second review of the plan after
 RTL freeze added R12 to R14, a review of the compact outline of release
-1.1 added R15 to R28, and the fix release 1.1.1 added R29 to R36.
+1.1 added R15 to R28, the fix release 1.1.1 added R29 to R36, and a review of
+the SRAM clock gates and the balance pads of release 1.2 added R37 to R43.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +403,64 @@ RTL freeze added R12 to R14, a review of the compact outline of release
        pipe at least 3 um from that end, or to the middle of a shorter row,
        trading places with the cells there (ten cells).
      - Sign-off's ir check of the top (run 33).
+   * - R37
+     - Each SRAM's new clock gate is balanced with the registers like any
+       other gate. The grid store's SRAMs then clock about 122 ps later
+       than their ``BUFx4`` leaf buffers did (361 to 399 ps against a
+       register mean of 480 ps), and the read path from ``g_sram[15]`` to a
+       packer's ``word_q`` falls from +123 ps of setup to about 0.
+     - serious
+     - A gate whose loads are all macro clock pins stands beside the pin at
+       the trunk's leaf level, where the macro's buffer stood, and the
+       balance leaves it unpadded.
+     - The clock tree stage's log (``clocks macros only and stays
+       unpadded``) and sign-off's slack check of both levels (runs 36 and
+       37).
+   * - R38
+     - Balanced, the SRAMs' clocks also move later at FF by 72 to 78 ps in
+       the pipe and 82 to 108 ps at the top, and about 220 SRAM input pins
+       a pipe and 300 to 700 at the top miss hold by up to 40 and 75 ps.
+     - moderate
+     - The fix of R37.
+     - Sign-off's hold at FF, fresh and aged, on both levels (runs 36 and
+       37).
+   * - R39
+     - The balance follows a branch through buffers only, and stops at the
+       inverter pair that the tree builder puts in front of a macro, so it
+       measures an SRAM branch 32 ps (pipe) to 46 ps (top) early and pads
+       it once or twice too often.
+     - moderate
+     - SRAM gates are not balanced. The test for a gate of macros follows
+       buffers and inverters to the macro pins.
+     - The clock tree stage's log of both levels.
+   * - R40
+     - A gate with one SRAM got a leaf buffer and a driver of its own at
+       the same point, 42 ps at SS with nothing to drive but the macro.
+     - minor
+     - A gate of macros gets no leaf or driver level.
+     - The clock tree stage's log (``clocks 1 macro at the leaf level``).
+   * - R41
+     - The plane ring's SRAM gates are clocked at the tap, about 74 ps
+       before the SRAM pin was, so the even SRAM's enable keeps about 32 ps
+       at SS aged where ``ce_in`` had 96 ps.
+     - minor
+     - None. The path meets timing.
+     - Sign-off's setup at SS aged of the pipe (run 36).
+   * - R42
+     - ``HB2xp67`` delay cells as balance pads take 30.6 ps a pad in a chain
+       at SS aged, where the balance counts 30, and 43 ps with up to 51 ps
+       of slew as the last pad before a gate's clock pin. Their delay at FF
+       is 0.58 of SS against 0.64 for a ``BUFx4``. A trial top read -20.7 ps
+       of FF hold at global route on ``grid_data[22]``, whose setup was
+       8.8 ps.
+     - serious
+     - The pads stay ``BUFx4`` (plan, Power).
+     - The trial's global route report, in run record 016.
+   * - R43
+     - The test for a gate of macros counts any block as a macro, the pipes
+       too, and stops on a cell without an output net.
+     - minor
+     - No gate drives a pipe, since the pipes hang on the trunk's own feeds.
+       The walk skips a missing net.
+     - The clock tree stage's log of the top (``4 blocks fed``).
+

@@ -89,8 +89,46 @@ proc pad_pin {inst output count name master} {
   return $nets
 }
 
+# Tell a gate whose branch reaches macro clock pins only, through the
+# buffers and inverters that the tree builder puts in front of a macro
+proc clocks_macros_only {root} {
+  set found 0
+  set pending [list [[pin_of $root 1] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set found 1
+      } elseif {[is_buffer $inst] || [matches_pattern $inst $::env(FIE_INVERTER_PATTERN)]} {
+        lappend pending [[pin_of $inst 1] getNet]
+      } else {
+        return 0
+      }
+    }
+  }
+  return $found
+}
+
+proc matches_pattern {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Branch roots: the clock gates and the leaf buffers of ungated registers
-# that the trunk drives, and no gate of another clock
+# that the trunk drives, and no gate of another clock. A gate of macros only
+# is left early, since the macros' read paths take the time.
 set roots {}
 foreach inst [$block getInsts] {
   set gate 0
@@ -107,9 +145,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_net [[$inst findITerm $::env(FIE_CLOCK_GATE_PIN)] getNet]
-  if {$clock_net ne "NULL" && [string match clock_* [$clock_net getName]]} {
-    lappend roots $inst
+  if {$clock_net eq "NULL" || ![string match clock_* [$clock_net getName]]} {
+    continue
   }
+  if {[clocks_macros_only $inst]} {
+    puts "Clock balance: [$inst getName] clocks macros only and stays unpadded"
+    continue
+  }
+  lappend roots $inst
 }
 
 # Hardened blocks count with the latency inside them

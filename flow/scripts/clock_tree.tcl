@@ -319,6 +319,7 @@ foreach iterm [$port_net getITerms] {
 # so that few branches need padding when they are balanced.
 set leaf_nets {}
 set leaf_drivers 0
+set macro_gates 0
 set leaf_buffers 0
 set span [expr {$::env(FIE_LEAF_SPAN) * $dbu}]
 foreach iterm $gates {
@@ -337,6 +338,27 @@ foreach iterm $gates {
     }
   }
   set name [regsub -all {[][\\]} [$gate getName] {_}]
+
+  # Put a gate that clocks only macros beside their pins at the trunk's leaf
+  # level, where the macro's own clock buffer stood before it was gated. Its
+  # macros keep their early clock, which their read paths were closed with.
+  set macro_loads 0
+  foreach load $loads {
+    if {[[[[lindex $load 2] getInst] getMaster] isBlock]} {
+      incr macro_loads
+    }
+  }
+  if {$macro_loads > 0 && $macro_loads == [llength $loads]} {
+    $gate swapMaster [sized_master $::env(FIE_CLOCK_GATE_SIZES) [llength $loads]]
+    lassign [centroid $loads] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    lappend leaf_nets [$gated_net getName]
+    $gated_net setSigType CLOCK
+    incr macro_gates
+    puts "Clock tree: [$gate getName] clocks [llength $loads] macro at the leaf level"
+    continue
+  }
 
   # Place a leaf buffer at the centre of each group of registers
   set leaves {}
@@ -535,8 +557,8 @@ $input connect $port_net
 lassign [repeat_far $port_x $port_y [list $root] clock_port] root
 [lindex $root 2] connect $net
 $port_net setSigType CLOCK
-puts [format "Clock tree: %d gates, %d blocks and %d macros, %d levels in the main tree" \
-  [llength $gates] [llength $blocks] [llength $macros] $depth]
+puts [format "Clock tree: %d gates (%d of them for macros), %d blocks and %d macros, %d levels in the main tree" \
+  [llength $gates] $macro_gates [llength $blocks] [llength $macros] $depth]
 puts "Clock tree: $leaf_drivers leaf drivers and $leaf_buffers leaf buffers"
 
 # Route the trunk on the grade's layers. The router gives these layers to

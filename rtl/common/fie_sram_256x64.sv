@@ -1,6 +1,7 @@
 // Single-port SRAM wrapper
 module fie_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,19 @@ module fie_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // Gate the macro's clock with its chip enable. The macro draws its full
+  // clock energy on every edge, selected or not.
+  fie_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

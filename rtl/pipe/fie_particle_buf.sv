@@ -213,12 +213,13 @@ module fie_particle_buf
   end
 
   fie_sram_256x64 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_address),
-    .wdata (item_data),
-    .rdata (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce),
+    .we          (ram_we),
+    .addr        (ram_address),
+    .wdata       (item_data),
+    .rdata       (read_data)
   );
 
   fie_clock_gate u_grant_gate (

@@ -103,21 +103,23 @@ module fie_plane_ring
   assign odd_address = (read_valid && read_odd) ? read_address : write_address;
 
   fie_sram_256x64 u_even_ram (
-    .clk   (clk),
-    .ce    (even_ce),
-    .we    (even_we),
-    .addr  (even_address),
-    .wdata (beat_data),
-    .rdata (even_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (even_ce),
+    .we          (even_we),
+    .addr        (even_address),
+    .wdata       (beat_data),
+    .rdata       (even_rdata)
   );
 
   fie_sram_256x64 u_odd_ram (
-    .clk   (clk),
-    .ce    (odd_ce),
-    .we    (odd_we),
-    .addr  (odd_address),
-    .wdata (beat_data),
-    .rdata (odd_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (odd_ce),
+    .we          (odd_we),
+    .addr        (odd_address),
+    .wdata       (beat_data),
+    .rdata       (odd_rdata)
   );
 
   // Note which macro answers in the next cycle

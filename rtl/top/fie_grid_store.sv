@@ -141,12 +141,13 @@ module fie_grid_store
   // Brick buffers A (SRAMs 0-7) and B (SRAMs 8-15)
   for (genvar s = 0; s < 16; s++) begin : g_sram
     fie_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (enable_q[s]),
-      .we    (write_enable_q[s]),
-      .addr  (addr_q[s]),
-      .wdata (wdata_q[s / 8]),
-      .rdata (read_data[s])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (enable_q[s]),
+      .we          (write_enable_q[s]),
+      .addr        (addr_q[s]),
+      .wdata       (wdata_q[s / 8]),
+      .rdata       (read_data[s])
     );
   end
 
