@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN ?= 12
 # Timing ECO on the routed database, which repairs on extracted wires
 export FIE_ECO_SETUP_MARGIN ?= 5
 export FIE_ECO_HOLD_MARGIN ?= 5
+export FIE_ECO_PORT_HOLD_MARGIN ?= 0
 # The most that one hold buffer (BUFx2 to BUFx4) gives at FF
 export FIE_ECO_HOLD_BUFFER_PS ?= 20
 
@@ -86,6 +87,7 @@ export FIE_GRT_SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export FIE_TRUNK_SHARE_PCT = 95
 export POST_GLOBAL_ROUTE_TCL = $(FIE_FLOW)/scripts/grt_report.tcl
+export FIE_GRT_SLEW_AFTER_TIMING ?= 0
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FIE_FLOW)/scripts/final_report.tcl

@@ -23,6 +23,12 @@ export FIE_SRAM_COLUMN_GAP ?= 10.8
 
 # The specification's goal for the pipe's die area
 export FIE_DIE_AREA_MAX = 16800
+
+# Release 1.2 keeps the core of 1.1.1, 2549 sites wide (137.65 um). Its
+# synthesis adds 30 um2 of cells, which the width from the utilization
+# would turn into 11 more sites and a die over the goal.
+export FIE_CORE_SITES ?= 2549
+export FIE_UTILIZATION_BAND ?= 2
 export FIE_CORE_MARGIN ?= 1.08
 export PRE_FLOORPLAN_TCL = $(FIE_FLOW)/fie_pipe/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FIE_FLOW)/fie_pipe/macros.tcl
@@ -38,3 +44,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Clock trunk from the pin to the gates
 export FIE_TRUNK_BLOCKS =
+
+# Global route: the pipe has no timing ECO, so slew is mended again after
+# the timing repair
+export FIE_GRT_SLEW_AFTER_TIMING = 1

@@ -61,6 +61,18 @@ if {$height + 0.001 < $stack} {
 }
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
+# Keep a released outline where one is given, as long as the cells still
+# fill it to the utilization band
+if {$::env(FIE_CORE_SITES) ne ""} {
+  set width [expr {$::env(FIE_CORE_SITES) * $site_width}]
+  set estimate [expr {100.0 * $needed / ($width * $height)}]
+  if {abs($estimate - $::env(FIE_UTILIZATION)) > $::env(FIE_UTILIZATION_BAND)} {
+    error [format "outline: %d sites give an estimated utilization of %.1f%%, outside %s +/- %s%%" \
+      $::env(FIE_CORE_SITES) $estimate $::env(FIE_UTILIZATION) $::env(FIE_UTILIZATION_BAND)]
+  }
+  puts [format "Outline: kept at %d sites, estimated utilization %.2f%%" $::env(FIE_CORE_SITES) $estimate]
+}
+
 # Set the die around it, and stop where it exceeds the area goal, since one
 # more site column of width takes the pipe past it
 set margin $::env(FIE_CORE_MARGIN)

@@ -1,3 +1,16 @@
+# Mend slew once more on a level without a timing ECO. Timing repair upsized
+# the inverters behind weak full-adder outputs after the slew repair, and
+# three of them read up to 141 ps at sign-off against the 90 ps limit.
+if {$::env(FIE_GRT_SLEW_AFTER_TIMING)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(FIE_GRT_SLEW_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 # Global route figures
 source $::env(FIE_FLOW)/scripts/stage_report.tcl
 stage_report 5_1_grt
