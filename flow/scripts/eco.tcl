@@ -40,15 +40,17 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Move the clock tree's strongest buffers at least FIE_ECO_CLOCK_ROW_END_UM
-# from a row's end beside a pipe, or to the middle of a shorter row. A rail's end beside a
-# macro is fed from one side only, and a trunk node 0.9 um from the end of
-# a row beside an east pipe read 7.1 mV (1.01 %) of static drop at sign-off
-# (run 31).
+# from a row's end beside a pipe or an SRAM, or to the middle of a shorter
+# row. A rail's end beside a macro is fed from one side only, and a trunk
+# node 0.9 um from the end of a row beside an east pipe read 7.1 mV (1.01 %)
+# of static drop at sign-off (run 31).
 set site_width 0
+set row_height 0
 set row_spans [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site_width [[$row getSite] getWidth]
+  set row_height [$box dy]
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set taken [dict create]
@@ -60,17 +62,20 @@ foreach inst [$block getInsts] {
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
 set row_end [expr {round($::env(FIE_ECO_CLOCK_ROW_END_UM) * [$block getDefUnits])}]
-set pipe_boxes {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(FIE_PIPE)} {
-    lappend pipe_boxes [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
   }
 }
 
-# Tell whether a row's end at x, on the row at y, abuts a pipe
-proc ends_at_pipe {x y boxes gap} {
+# Tell whether a row's end at x, on the row at y, abuts a pipe or an SRAM,
+# counting the row just above or below a macro too. A gate's BUFx24 buffer
+# 0.9 um from the end of the row just above a store SRAM read 7.2 mV
+# (1.03%) of drop on VSS once the SRAMs' clocks were gated.
+proc ends_at_macro {x y boxes gap rise} {
   foreach box $boxes {
-    if {$y >= [$box yMin] && $y < [$box yMax] && (abs([$box xMin] - $x) <= $gap || abs([$box xMax] - $x) <= $gap)} {
+    if {$y >= [$box yMin] - $rise && $y < [$box yMax] + $rise && (abs([$box xMin] - $x) <= $gap || abs([$box xMax] - $x) <= $gap)} {
       return 1
     }
   }
@@ -98,7 +103,7 @@ foreach inst [$block getInsts] {
       set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
     }
     set near_end [expr {$aim > $x ? $x0 : $x1}]
-    if {$aim == $x || ![ends_at_pipe $near_end $y $pipe_boxes $row_end]} {
+    if {$aim == $x || ![ends_at_macro $near_end $y $macro_boxes $row_end $row_height]} {
       break
     }
 
@@ -256,14 +261,48 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Mend slew again, since hold buffers drive output ports and long nets too
 # (run 18: an SLVT BUFx2 hold buffer at force_data[114] gave 100 ps at sign-off),
-# then mend any hold that the resizing took back, with SLVT cells as above
+# then mend any hold that the resizing took back, with SLVT cells as above.
+# No slew repair follows, so these hold buffers are BUFx3 or larger: a BUFx2
+# put in here at force_data[125] gave 92 ps at sign-off.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+set weakest [get_lib_cells BUFx2_ASAP7_75t_SL]
 set_dont_use $slower
+set_dont_use $weakest
 repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+unset_dont_use $weakest
 unset_dont_use $slower
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Widen hold on the link inputs alone, which sign-off reads below the
+# flow's extraction. A grid input kept 2.6 ps at FF aged with 27 ps of
+# setup to spare (run record 016).
+if {$::env(FIE_ECO_PORT_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
+  set link_inputs {}
+  foreach pattern $::env(FIE_PORT_SKEW_PORTS) {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend link_inputs $port
+      }
+    }
+  }
+  set other_inputs {}
+  foreach port [all_inputs] {
+    if {$port ni $link_inputs} {
+      lappend other_inputs $port
+    }
+  }
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from $other_inputs
+  set_dont_use $slower
+  repair_timing -hold -hold_margin $::env(FIE_ECO_PORT_HOLD_MARGIN) \
+    -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -verbose
+  unset_dont_use $slower
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_path_exceptions -hold -from [all_registers]
+  unset_path_exceptions -hold -from $other_inputs
+}
 
 # Widen hold on the scan inputs, where it costs no setup, since the shift
 # paths from one scan flop to the next are timed at 10 ns. Leave the ports

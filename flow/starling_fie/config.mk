@@ -82,6 +82,11 @@ export PRE_FINAL_REPORT_TCL = $(FIE_FLOW)/starling_fie/layer_rc.tcl
 export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
 export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 
+# Timing ECO: a wider hold margin on the link inputs, since sign-off read
+# the grid inputs' hold 7 ps below the flow's extraction (2.8 ps at FF aged
+# where the ECO had left 10.0 ps)
+export FIE_ECO_PORT_HOLD_MARGIN = 15
+
 # Timing ECO: setup to 12 ps on the flow's extraction, which read the long
 # reset paths to the ready outputs 8 ps better than sign-off on the compact
 # top (part_ready -1.7 ps against -10.1 ps)
