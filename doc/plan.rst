@@ -719,7 +719,11 @@ release 1.0 (4,920 um\ :sup:`2`) fill 37% of them.
 The pipe's width follows from its cell area and lies 2.3 um\ :sup:`2` under
 the goal of 16,800 um\ :sup:`2`, less than one site column of 6.5
 um\ :sup:`2`. The pipe's outline script stops when the die exceeds the goal,
-so a larger netlist fails at the floorplan.
+so a larger netlist fails at the floorplan. Release 1.2 keeps release 1.1.1's
+core of 2,549 sites (``FIE_CORE_SITES``). Its synthesis with the SRAMs' clock
+gates gives 30 um\ :sup:`2` more cells, which the width from the area would
+turn into 11 more sites and a die over the goal. The script then checks that
+the cells fill the kept core to 54% within 2 points (54.2% estimated).
 
 The macro placement snaps a macro so that its pins lie on their tracks, in
 steps of up to 0.192 um for a pipe. The top's macro script moves each pipe
