@@ -78,6 +78,12 @@ table gives the target that builds each group of files alone.
      - ``clock_wires_fie_pipe.txt``, ``clock_wires_starling_fie.txt``
      - ``make handoff-clock-wires``
      - Clock wire length by layer, trunk against the rest of the tree.
+   * - power summary
+     - ``power_summary.txt``
+     - ``make handoff-power``
+     - Power of the pipe, the top's own logic and the block on the
+       sustained workload at TT, by class, from sign-off's power check in
+       ``build/signoff/``, so it needs ``make signoff`` first.
 
 ``make handoff-views`` follows the layout stages, so it rebuilds a level
 whose sources have changed. ``make handoff-timing`` and ``make
@@ -290,9 +296,58 @@ Power
 its whole outline. Route no chip signals across the block. The block uses 2%
 of the supply for static IR drop inside its outline, 1% at the top and 1% in
 the pipes, with each SRAM taken at 4 mW (112 mW for the 28). Your grid must
-deliver the supply to the block's M9 pins within the chip's share. The
-power of the logic follows from the activity of the sustained workload and is
-not given yet.
+deliver the supply to the block's M9 pins within the chip's share.
+
+The block's power comes from sign-off's power check on the final netlists
+with extracted parasitics at TT (0.7 V, 25 C), with the activity of the
+testbench's sustained workload: 17,826 ns at 1.1 GHz (19,589 cycles) with
+1,152 particles, in which the grid link is valid in 91% of the cycles of its
+steady part. The figures are of runs 36 and 37 (``runs/016_power.rst``).
+Each SRAM counts at its Liberty power plus the
+specification's 4 mW, the figure the drop analysis also takes. Every figure
+through an SRAM is an estimate, since the SRAM's views are typical only. A
+level's own logic is its power less 4 mW for each SRAM and, at the top, less
+the four pipes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure (mW)
+     - pipe
+     - top's own logic
+     - block
+     - release 1.1.1 block
+   * - power at TT on the workload
+     - 29.88
+     - 23.08
+     - 206.62
+     - 269.26
+   * - of which the SRAMs' 4 mW each
+     - 12.0
+     -
+     - 112.0
+     - 112.0
+   * - leakage at SS, 100 C, fresh
+     - 1.42
+     - 3.18
+     - 8.85
+     - 8.78
+   * - leakage at FF, 0 C, fresh
+     - 0.48
+     - 2.16
+     - 4.07
+     - 4.07
+
+The energy is 3,197 pJ a particle for the whole block (release 1.1.1:
+4,166.5 pJ). The leakage figures are the project's own, from timer sessions
+on sign-off's netlists and extraction (``make leakage``); the SRAM's view is
+at 25 C, so its 0.129 mW each is the same estimate at every corner. Each
+SRAM is clocked through a clock gate enabled by its chip enable, so its power
+follows its accesses: 4.4% of cycles at the particle buffer, 52% at the
+plane ring and 12 to 16% at the grid store on this workload. A workload that
+reads the store more often draws up to 2.5 mW more for each SRAM. ``make
+handoff`` writes the summary of both levels to ``power_summary.txt``.
 
 Scan and test
 -------------
@@ -343,11 +398,15 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
-pipe first and then the top with the pipe's views (records 12 and 15 in
-``runs/``), and flat timing of the top with each pipe's netlist and
-parasitics passes in every mode and corner. The grid link's inputs meet hold
-at FF aged by 2.2 ps, so keep your side's minimum delay on ``grid_*`` at or
-above zero. The pipe's views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
+pipe first and then the top with the pipe's views (runs 36 and 37 in
+``runs/``). The grid link's inputs meet hold at FF aged by 6.7 ps and setup
+at SS aged by 23.7 ps on sign-off's netlist and extraction, so keep your
+side's minimum delay on ``grid_*`` at or above zero. Flat timing of the top
+with each pipe's netlist and parasitics, which counts the port budgets from a
+pipe's register, reads setup at SS aged 8.7 ps short at ``grid_ready`` and
+up to 4.3 ps short at two scan outputs, and hold at FF aged 0.3 ps at the
+grid inputs (``runs/016_power.rst``, Flat timing of the ports). The pipe's
+views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
 the routed pipe. The SRAMs are abstract models. Their timing view is typical
 only, so timing through them is an estimate, and the block's GDS contains no
 SRAM layout.

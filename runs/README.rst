@@ -350,6 +350,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 59
      - 0
      - 4,888
+   * - 36
+     - fie_pipe
+     - 8b53ebf
+     - sign-off, PASS (record, release 1.2)
+     - +14.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,593
+   * - 37
+     - starling_fie
+     - 8b53ebf
+     - sign-off, PASS (record, release 1.2)
+     - +18.6
+     - 0
+     - +7.2
+     - 85
+     - 0
+     - 5,029
 
 Records
 -------
@@ -384,3 +404,7 @@ Records
   target check, the clock tree's derived hops, the grid link's window, the
   pipe's views at the top, the top's global route, the recorded sign-off and
   the release from a fresh clone.
+- ``016_power.rst``: release 1.2, with the power breakdown of release 1.1.1,
+  the SRAMs' clock gates, the delay-cell pads that were dropped, the closure
+  of both levels, flat timing of the ports that stays open, the recorded
+  sign-off and the release from a fresh clone.
