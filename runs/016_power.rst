@@ -155,14 +155,14 @@ clock cells at the clock tree      1,285       1,448       1,809      2,060
 =================================  ==========  ==========  =========  =========
 
 The SRAMs now take 39% (pipe) and 18% (top) of their former power, close to
-the chip enable's duty plus the leakage, which stays. The clock tree grew by 163 cells in the
-pipe and 251 at the top. The pipe's synthesis with the gates came out
-different (31,669 cells against 31,403), and its slot parameter gates,
+the chip enable's duty plus the leakage, which stays. The clock tree grew by
+163 cells in the pipe and 251 at the top. The pipe's synthesis with the gates came out
+different (31,666 cells against 31,403), and its slot parameter gates,
 which clock registers spread over most of the pipe, now need repeaters: the
 pipe's latest branch arrives at 330.6 ps at the clock tree stage against
 303.1 ps, and its mean latency is 318.3 ps against 292.8 ps. The top
-balances its registers to the pipes' latency, so it pads to 502.5 ps
-against 479.3 ps, with 797 pads against 654.
+balances its registers to the pipes' latency, so it pads to 502.7 ps
+against 479.3 ps, with 820 pads against 654.
 
 Delay cells as balance pads were tried and dropped (review finding R42). On
 a trial pipe the ``HB2xp67`` pads overshot the balance target by 43 ps, and
@@ -200,7 +200,7 @@ a ``BUFx2`` hold buffer that the ECO put in after its last slew repair. The
 ECO now moves the tree's ``BUFx24`` cells from the ends of rows beside any
 macro, the rows just above and below one included (113 cells), and keeps
 ``BUFx2`` out of that hold repair. Sign-off then read the grid inputs' hold
-at +2.6 ps at FF aged with +17 ps of setup, 7 ps below the ECO's own
+at +2.6 ps at FF aged with +27.8 ps of setup, 7 ps below the ECO's own
 extraction, so the ECO widens hold on the link inputs alone to 15 ps on its
 extraction.
 
