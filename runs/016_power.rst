@@ -278,6 +278,13 @@ GDS and passed 14 of its 15 steps in 65 minutes:
    signoff: flat-timing-signed failed in 136 s
    check_targets: 15 passed, 0 failed
 
+The release run started from a fresh clone of commit 958cf6c with an empty
+build folder. ``make signoff`` with the release bars passed 14 of its 15
+steps in 65 minutes, runs 38 (``fie_pipe``) and 39 (``starling_fie``) SIGNOFF
+PASS with every figure of runs 36 and 37, and flat timing failed as in the
+record. ``make handoff`` from the same clone then wrote the hand-off views,
+timing summaries, clock wire reports and power summary.
+
 Before and after, release 1.1.1 (runs 32 and 33) against release 1.2 (runs
 36 and 37). Power is sign-off's at TT on the workload, leakage at SS and FF
 the project's own sessions, buffers and inverters and their area the power

@@ -370,6 +370,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 85
      - 0
      - 5,029
+   * - 38
+     - fie_pipe
+     - 958cf6c
+     - sign-off, PASS (release 1.2)
+     - +14.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,593
+   * - 39
+     - starling_fie
+     - 958cf6c
+     - sign-off, PASS (release 1.2)
+     - +18.6
+     - 0
+     - +7.2
+     - 85
+     - 0
+     - 5,029
 
 Records
 -------
