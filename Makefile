@@ -30,7 +30,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # Scripts of the stages after placement
-CTS_SCRIPTS := flow/clock.mk flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl \
+CTS_SCRIPTS := constraints/flat_reference.tcl flow/clock.mk flow/scripts/clock_tree.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/stage_report.tcl $(wildcard tools/hooks/*.tcl)
 GRT_SCRIPTS := flow/scripts/grt_settings.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl
 FINAL_SCRIPTS := flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
@@ -123,7 +123,7 @@ place-$(2): $$($(1)_RESULTS)/3_place.odb
 
 # Clock tree: trunk, leaf levels, balance and repair
 $$($(1)_DIR)/stamps/cts.sha: FORCE
-	$$(call hash_stamp,$$($(1)_CONFIG) $$(CTS_SCRIPTS) $$(wildcard $(BUILD)/grade/*.tcl),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
+	$$(call hash_stamp,$$($(1)_CONFIG) $$(CTS_SCRIPTS) $$(wildcard $(BUILD)/grade/*.tcl) $(5),$$(PNR_VERSION) $$(LAYOUT_OVERRIDES))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/place.out.sha $$($(1)_DIR)/stamps/cts.sha
 	$$($(1)_ORFS) do-cts
@@ -221,11 +221,12 @@ VIEW_AGES := fresh aged
 PIPE_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(foreach age,$(VIEW_AGES),$(PIPE_VIEWS)/fie_pipe_$(corner)_$(age).lib))
 
 $(PIPE_VIEWS)/fie_pipe.lef: $(BUILD)/fie_pipe/stamps/final.out.sha flow/scripts/abstract.tcl
-	rm -f $(PIPE_VIEWS)/*.lib
+	rm -f $(PIPE_VIEWS)/*.lib $(PIPE_VIEWS)/*_clock.txt
 	$(foreach corner,$(VIEW_CORNERS),$(foreach age,$(VIEW_AGES),\
 	  $(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=views_$(corner)_$(age) \
 	    FIE_VIEW_CORNER=$(corner) FIE_VIEW_AGE=$(age) > /dev/null && \
-	  test -s $(PIPE_VIEWS)/fie_pipe_$(corner)_$(age).lib && echo "Views: fie_pipe_$(corner)_$(age).lib" &&)) true
+	  test -s $(PIPE_VIEWS)/fie_pipe_$(corner)_$(age).lib && test -s $(PIPE_VIEWS)/fie_pipe_$(corner)_$(age)_clock.txt && \
+	  echo "Views: fie_pipe_$(corner)_$(age).lib" &&)) true
 
 # The top and sign-off read one view a corner: the aged one, which bounds the
 # fresh one because aging only slows the late side
@@ -236,6 +237,7 @@ abstract-pipe: $(PIPE_VIEWS)/fie_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIP
 
 # The pipe as the top reads it: views, GDS and the clock latency of its final report
 PIPE_RELEASE := $(PIPE_VIEWS)/fie_pipe_slow.lib $(PIPE_VIEWS)/fie_pipe_fast.lib $(PIPE_VIEWS)/fie_pipe.lef \
+  $(PIPE_VIEWS)/fie_pipe_slow_aged_clock.txt $(PIPE_VIEWS)/fie_pipe_fast_aged_clock.txt \
   $(BUILD)/fie_pipe/final.gds $(BUILD)/fie_pipe/6_final_report.txt
 
 # Stamp the pipe's release by content. The top follows a new release, but
@@ -262,7 +264,7 @@ ECO_REPAIR_TCL := $(wildcard $(TOOLS_DIR)eco/repair.tcl)
 # changed cells alone and route their nets again, as a flow variant of its
 # own that the final stage then finishes
 $(BUILD)/starling_fie/stamps/eco.sha: FORCE
-	$(call hash_stamp,$(starling_fie_CONFIG) flow/scripts/eco.tcl $(ECO_REPAIR_TCL),$(PNR_VERSION) $(LAYOUT_OVERRIDES))
+	$(call hash_stamp,$(starling_fie_CONFIG) flow/scripts/eco.tcl constraints/flat_reference.tcl $(ECO_REPAIR_TCL) $(PIPE_RELEASE),$(PNR_VERSION) $(LAYOUT_OVERRIDES))
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(BUILD)/starling_fie/stamps/route.out.sha $(BUILD)/starling_fie/stamps/eco.sha
 	@mkdir -p $(TOP_ECO_RESULTS)

@@ -41,6 +41,11 @@ FLAT_TOP_SPEF ?= $(BUILD)/starling_fie/results/asap7/starling_fie/eco/6_final.sp
 endif
 FLAT_SDC ?= constraints/starling_fie.sdc
 
+# Links whose worst setup and hold each flat session writes beside its figures
+export FIE_FLAT_LINKS := grid_inputs {grid_valid grid_last grid_data[*]} grid_ready grid_ready \
+  part_inputs {part_valid part_last part_data[*]} part_ready part_ready \
+  force_ready force_ready force_outputs {force_valid force_data[*]} scan_outputs {scan_out[*]}
+
 FLAT_KIT_LEFS := $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLAT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLAT_PLATFORM)/lef/fakeram_256x64.lef
 

@@ -65,29 +65,55 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_rest [expr {$fie_shift ? 5000.0 : 0.5 * $core_period}]
 
+# Flat reference in the flow
+# Flat timing counts the budgets from a pipe's register, which shares only the way to the clock root
+# with the top's registers. Once the tree is built, the flow counts from that reference too, so that
+# its repairs see the port paths as flat timing does.
+set core_flat ""
+if {$fie_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [info exists ::env(FIE_FLAT_CLOCK_DIR)] && $::env(FIE_FLAT_CLOCK_DIR) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] flat_reference.tcl]
+  set core_flat [flat_reference core_clk fie_pipe $::env(FIE_FLAT_CLOCK_DIR)]
+  set core_outside [flat_input $core_flat]
+}
+
+# Set an output budget from the mean arrival, or from the flat reference
+set core_flat_shifts {}
+proc core_output_delay {budget ports} {
+  global core_outside core_flat core_flat_shifts
+  if {$core_flat eq ""} {
+    set_output_delay {*}$core_outside -min 0 $ports
+    set_output_delay {*}$core_outside -max $budget $ports
+  } else {
+    lassign [flat_output $core_flat $ports] words max_shift min_shift
+    set_output_delay {*}$words -min $min_shift $ports
+    set_output_delay {*}$words -max [expr {$budget + $max_shift}] $ports
+    foreach port $ports {
+      dict set core_flat_shifts [get_full_name $port] $max_shift
+    }
+  }
+}
+
 # Grid link, north edge
 set grid_budget [expr {$fie_shift ? 5000.0 : 590.0}]
 set grid_inputs [get_ports {grid_valid grid_last grid_data[*]}]
 set_input_delay {*}$core_outside -min 0 $grid_inputs
 set_input_delay {*}$core_outside -max $grid_budget $grid_inputs
-set_output_delay {*}$core_outside -min 0 [get_ports grid_ready]
-set_output_delay {*}$core_outside -max $grid_budget [get_ports grid_ready]
+core_output_delay $grid_budget [get_ports grid_ready]
 
 # Particle link, west edge
 set part_budget [expr {$fie_shift ? 5000.0 : 410.0}]
 set part_inputs [get_ports {part_valid part_last part_data[*]}]
 set_input_delay {*}$core_outside -min 0 $part_inputs
 set_input_delay {*}$core_outside -max $part_budget $part_inputs
-set_output_delay {*}$core_outside -min 0 [get_ports part_ready]
-set_output_delay {*}$core_outside -max $part_budget [get_ports part_ready]
+core_output_delay $part_budget [get_ports part_ready]
 
 # Force link, east edge
 set force_budget [expr {$fie_shift ? 5000.0 : 365.0}]
 set_input_delay {*}$core_outside -min 0 [get_ports force_ready]
 set_input_delay {*}$core_outside -max $force_budget [get_ports force_ready]
 set force_outputs [get_ports {force_valid force_data[*]}]
-set_output_delay {*}$core_outside -min 0 $force_outputs
-set_output_delay {*}$core_outside -max $force_budget $force_outputs
+core_output_delay $force_budget $force_outputs
 
 # Scan chains on core_clk
 # The last of the top's own chains runs on fabric_clk, and every other chain, those of the pipes
@@ -103,8 +129,9 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
 }
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_input_delay {*}$core_outside -max $core_rest $core_scan_in
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$core_outside -max $core_rest $core_scan_out
+foreach port $core_scan_out {
+  core_output_delay $core_rest $port
+}
 
 # Scan enable
 # The tester changes scan_en between shift and capture at the shift clock, so the shift modes time it
@@ -146,6 +173,16 @@ if {!$fie_shift} {
 # counts the output delay too where the reset reaches a ready output.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
+
+# A bound that ignores clock latency takes the output budget as a bare number, and in the flow the flat
+# reference moves the budgets of the ready outputs by the latency inside a pipe. Move their reset bound
+# with them, so that it stays at one period.
+if {$core_flat ne ""} {
+  foreach port [get_ports {grid_ready part_ready force_valid}] {
+    set shift [dict get $core_flat_shifts [get_full_name $port]]
+    set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to $port [expr {$core_period + $shift}]
+  }
+}
 
 # Core reset release
 # The synchronizer's output rises a cycle before the top's registered reset, while every ready and

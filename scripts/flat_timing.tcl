@@ -109,6 +109,47 @@ puts $result "unclocked_register_pins [llength $unclocked]"
 close $result
 file rename -force $out.new $out
 
+# Write the port budgets' reference: the mean clock arrival over every
+# register and the register that the constraints count from, early and late
+set reference [lindex $::core_outside end]
+set stream [open $::env(FIE_FLAT_OUT).reference.new w]
+puts $stream [format "mean_ps %.2f" [mean_clock_arrival core_clk]]
+if {[llength $::core_outside] == 4} {
+  with_output_to_variable text {report_arrival -digits 3 $reference}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "flat timing: no rising clock arrival at [get_full_name $reference]"
+  }
+  puts $stream "reference [get_full_name $reference]"
+  puts $stream [format "early_ps %.2f\nlate_ps %.2f" $early $late]
+}
+
+# Write each link's worst setup and hold, where the links are given
+if {[info exists ::env(FIE_FLAT_LINKS)] && $::env(FIE_FLAT_LINKS) ne ""} {
+  foreach {link patterns} $::env(FIE_FLAT_LINKS) {
+    set ports [get_ports $patterns]
+    set slacks {}
+    foreach delay {max min} {
+      set worst ""
+      foreach port $ports {
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach path_end [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+          set slack [expr {[$path_end slack] * 1e12}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst eq ""} {
+        error "flat timing: no timed path at $link ($delay)"
+      }
+      lappend slacks $worst
+    }
+    puts $stream [format "link %s %.1f %.1f" $link {*}$slacks]
+  }
+}
+close $stream
+file rename -force $::env(FIE_FLAT_OUT).reference.new $::env(FIE_FLAT_OUT).reference
+
 # Write the hand-off figures where asked
 if {[info exists ::env(FIE_FLAT_FIGURES)]} {
   set figures $::env(FIE_FLAT_FIGURES)

@@ -128,6 +128,29 @@ if {[llength $bare] > 0} {
   error "port window: the worst path has nets without parasitics, driven by [lrange $bare 0 9]"
 }
 
+# Write each link's worst path of this check, where the links are given
+if {[info exists ::env(FIE_FLAT_LINKS)] && $::env(FIE_FLAT_LINKS) ne ""} {
+  set stream [open $out.links.new w]
+  foreach {link link_patterns} $::env(FIE_FLAT_LINKS) {
+    set link_worst ""
+    foreach port [get_ports $link_patterns] {
+      set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      foreach path_end [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {$link_worst eq "" || $slack < $link_worst} {
+          set link_worst $slack
+        }
+      }
+    }
+    if {$link_worst eq ""} {
+      error "port window: no timed path at $link"
+    }
+    puts $stream [format "link %s %.1f" $link $link_worst]
+  }
+  close $stream
+  file rename -force $out.links.new $out.links
+}
+
 # Write the result. The file appears only when the session is complete.
 set result [open $out.new w]
 puts $result "design $design\nmode $mode\nage $age\ncorner $corner\ncheck $check"

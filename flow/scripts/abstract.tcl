@@ -38,6 +38,42 @@ if {$stage eq "6_final"} {
 write_timing_model -library_name $::env(DESIGN_NAME)_${corner}_$age $views/$::env(DESIGN_NAME)_${corner}_$age.lib
 puts "Views: $views/$::env(DESIGN_NAME)_${corner}_$age.lib"
 
+# Write the registers' mean clock latency, early and late, from which the
+# top builds flat timing's reference for its port budgets. Macros and clock
+# gates are left out, as flat timing leaves them out of its mean. The clock
+# pin gets the slew of the top's block buffer, after the timing model, into
+# whose every arc a driving cell would be counted.
+set_driving_cell -lib_cell $::env(FIE_BLOCK_BUFFER) -pin Y [get_ports core_clk]
+set early 0.0
+set late 0.0
+set count 0
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set gate 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      set gate 1
+    }
+  }
+  if {$gate} {
+    continue
+  }
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+if {$count == 0} {
+  error "views: no register of core_clk has a clock arrival"
+}
+set stream [open $views/$::env(DESIGN_NAME)_${corner}_${age}_clock.txt w]
+puts $stream [format "registers %d\nearly_ps %.2f\nlate_ps %.2f" $count [expr {$early / $count}] [expr {$late / $count}]]
+close $stream
+puts [format "Views: %d registers, mean clock latency %.1f ps early and %.1f ps late" $count \
+  [expr {$early / $count}] [expr {$late / $count}]]
+
 # Write the abstract once, from the first session
 if {$corner eq "slow" && $age eq "aged"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -3,41 +3,67 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_routed.odb 5_0_routed.sdc
 set block [ord::get_db_block]
 
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(FIE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extract the routed wires and read them into each corner on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_0_routed.spef
-foreach scene [sta::scenes] {
-  read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_0_routed.spef
+# Note every cell's master and place
+proc note_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
 }
-proc slack_line {label} {
-  set hold_fast ""
-  foreach scene [sta::scenes] {
-    if {[$scene name] eq "fast"} {
-      set hold_fast [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+
+# Legalize the new, resized and moved cells only, holding every other cell
+# in place, unroute the nets of every cell that changed, and route them again
+# from new guides
+proc route_changes {block before step} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (fast %.1f ps)" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $hold_fast]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: $step, $changed cells new, resized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_${step}_maze.log -verbose 1
 }
-slack_line "routed"
 
-# Note every cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-
-# Repair setup, then hold, on the extracted wires
+# Move the clock buffers first and route them, so that the timing repair
+# and the port budgets' reference read the clock tree as it will stay. Moved
+# within the timing repair, the tree shifted the input reference's arrival
+# at FF by 8 ps after the constraints had been read.
+set before [note_cells $block]
 remove_fillers
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Move the clock tree's strongest buffers at least FIE_ECO_CLOCK_ROW_END_UM
 # from a row's end beside a pipe or an SRAM, or to the middle of a shorter
@@ -137,6 +163,42 @@ if {[info exists moved_nets] && [info exists ::env(FIE_NET_LAYERS_TCL)] && $::en
   source $::env(FIE_NET_LAYERS_TCL)
   route_nets_on [lsort -unique $moved_nets] [dict get $grade_trunk_layers $::env(DESIGN_NAME)]
 }
+route_changes $block $before clock
+
+# Extract the routed wires and read them into each corner on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_0_routed.spef
+proc read_parasitics {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_0_routed.spef
+  }
+}
+read_parasitics
+
+# Read the constraints with the tree built, on the extracted wires, since
+# the port budgets take their reference from the clock arrivals. Read the
+# wires again, as the timer keeps the reduced nets from before the port loads.
+set ::clock_tree_built 1
+read_sdc $::env(FIE_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics
+proc slack_line {label} {
+  set hold_fast ""
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq "fast"} {
+      set hold_fast [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    }
+  }
+  puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (fast %.1f ps)" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $hold_fast]
+}
+slack_line "routed"
+
+# Repair setup, then hold, on the extracted wires
+set before [note_cells $block]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Mend slew, capacitance and fanout first, with room for the sign-off extraction.
 # Free test_mode for it: held constant by case analysis, its nets were skipped,
@@ -206,10 +268,8 @@ puts "ECO: $swapped registers that capture link inputs, and $swapped_buffers buf
 # the setup margin, one a path in each round, while hold keeps its margin and
 # one buffer's delay at FF. Put in on the estimates of earlier stages, three
 # on the grid link's ready output took 119 ps at SS while its hold at FF kept
-# 42.9 ps, and flat timing missed setup there by 3.3 ps. A port path counts
-# as short by a wider margin, since flat timing takes the mean over the
-# pipes' registers too and read the port paths up to 14 ps worse than the
-# top alone.
+# 42.9 ps, and flat timing missed setup there by 3.3 ps. A port path can
+# count as short by a wider margin (FIE_ECO_PORT_FLAT_PS).
 set hold_floor [expr {$::env(FIE_ECO_HOLD_MARGIN) + $::env(FIE_ECO_HOLD_BUFFER_PS)}]
 set port_margin [expr {$::env(FIE_ECO_SETUP_MARGIN) + $::env(FIE_ECO_PORT_FLAT_PS)}]
 set removed 0
@@ -247,6 +307,7 @@ puts "ECO: $removed hold buffers taken out of paths short of the setup margin"
 slack_line "hold buffers taken out"
 
 # A tool's own repair settings, where the tool layer gives them
+set ::fie_eco_hold_options {}
 if {[info exists ::env(FIE_ECO_REPAIR_TCL)] && $::env(FIE_ECO_REPAIR_TCL) ne ""} {
   source $::env(FIE_ECO_REPAIR_TCL)
 }
@@ -255,7 +316,7 @@ repair_timing -setup -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -repair_tns 100 
 # Mend hold with SLVT cells alone, for the same reason
 set slower [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_L}]
 set_dont_use $slower
-repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold {*}$::fie_eco_hold_options -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
 unset_dont_use $slower
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -270,14 +331,14 @@ set_case_analysis 0 [get_ports test_mode]
 set weakest [get_lib_cells BUFx2_ASAP7_75t_SL]
 set_dont_use $slower
 set_dont_use $weakest
-repair_timing -hold -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold {*}$::fie_eco_hold_options -hold_margin $::env(FIE_ECO_HOLD_MARGIN) -verbose
 unset_dont_use $weakest
 unset_dont_use $slower
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Widen hold on the link inputs alone, which sign-off reads below the
-# flow's extraction. A grid input kept 2.6 ps at FF aged with 27 ps of
-# setup to spare (run record 016).
+# Widen hold on the link inputs alone, which flat timing reads below the
+# flow. A grid input kept 2.6 ps at FF aged with 27 ps of setup to spare
+# (run record 016).
 if {$::env(FIE_ECO_PORT_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
   set link_inputs {}
   foreach pattern $::env(FIE_PORT_SKEW_PORTS) {
@@ -296,7 +357,7 @@ if {$::env(FIE_ECO_PORT_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
   set_false_path -hold -from [all_registers]
   set_false_path -hold -from $other_inputs
   set_dont_use $slower
-  repair_timing -hold -hold_margin $::env(FIE_ECO_PORT_HOLD_MARGIN) \
+  repair_timing -hold {*}$::fie_eco_hold_options -hold_margin $::env(FIE_ECO_PORT_HOLD_MARGIN) \
     -setup_margin $::env(FIE_ECO_SETUP_MARGIN) -verbose
   unset_dont_use $slower
   set_dont_use $::env(DONT_USE_CELLS)
@@ -315,7 +376,7 @@ if {$::env(FIE_ECO_SCAN_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
   set_false_path -hold -from [all_inputs]
   set_false_path -hold -to [all_outputs]
   set_false_path -hold -to $data_pins
-  repair_timing -hold -hold_margin $::env(FIE_ECO_SCAN_HOLD_MARGIN) \
+  repair_timing -hold {*}$::fie_eco_hold_options -hold_margin $::env(FIE_ECO_SCAN_HOLD_MARGIN) \
     -setup_margin $::env(FIE_ECO_SCAN_SETUP_MARGIN) -verbose
   unset_path_exceptions -hold -from [all_inputs]
   unset_path_exceptions -hold -to [all_outputs]
@@ -324,49 +385,9 @@ if {$::env(FIE_ECO_SCAN_HOLD_MARGIN) > $::env(FIE_ECO_HOLD_MARGIN)} {
 report_check_types -max_slew -max_capacitance -violators
 slack_line "repaired, changed nets estimated"
 
-# Legalize the new and resized cells only: hold every other cell in place
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+route_changes $block $before timing
 
-# Unroute the nets of every cell that is new, resized or moved, so that the
-# router draws them again from the new guides
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
-
-# Route, fill and connect the supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+# Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

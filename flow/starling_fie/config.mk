@@ -68,6 +68,15 @@ export FIE_TRUNK_BLOCKS = $(FIE_PIPE)
 export FIE_TAP_SINKS = 6
 export FIE_BLOCK_LATENCY_PS = $(shell awk '$$1 == "clock_arrival_mean_ps" {print $$2}' $(FIE_ROOT)/build/fie_pipe/6_final_report.txt 2>/dev/null)
 
+# Port budgets from flat timing's reference once the tree is built, with
+# the pipes' mean clock latency at each corner from their view sessions
+export FIE_FLAT_CLOCK_DIR = $(FIE_PIPE_VIEWS)
+
+# Link figures of the final report
+export FIE_PORT_FIGURES = grid_inputs {grid_valid grid_last grid_data[*]} grid_ready grid_ready \
+  part_inputs {part_valid part_last part_data[*]} part_ready part_ready \
+  force_ready force_ready force_outputs {force_valid force_data[*]} scan_outputs {scan_out[*]}
+
 # Pad a short branch above its clock gate, not below it. Padded below, a gate
 # over few registers was clocked 300 ps before the registers that compute its
 # enable, and its enable check failed.
@@ -82,19 +91,20 @@ export PRE_FINAL_REPORT_TCL = $(FIE_FLOW)/starling_fie/layer_rc.tcl
 export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
 export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 
-# Timing ECO: a wider hold margin on the link inputs, since sign-off read
-# the grid inputs' hold 7 ps below the flow's extraction (2.8 ps at FF aged
-# where the ECO had left 10.0 ps)
-export FIE_ECO_PORT_HOLD_MARGIN = 15
+# Timing ECO: hold to 8 ps, and on the link inputs to 10 ps, since the flat
+# reference read the part inputs' hold 3.4 ps above flat timing on the same
+# extraction (10.7 ps against 7.3 ps)
+export FIE_ECO_HOLD_MARGIN = 8
+export FIE_ECO_PORT_HOLD_MARGIN = 10
 
 # Timing ECO: setup to 12 ps on the flow's extraction, which read the long
 # reset paths to the ready outputs 8 ps better than sign-off on the compact
 # top (part_ready -1.7 ps against -10.1 ps)
 export FIE_ECO_SETUP_MARGIN = 12
 
-# Timing ECO: hold buffers come out of port paths within 15 ps more of setup
-# margin, by which flat timing read them worse than the top alone
-export FIE_ECO_PORT_FLAT_PS = 15
+# Timing ECO: port paths count as short of setup at the same margin as the
+# rest, since the flow now times them on flat timing's reference
+export FIE_ECO_PORT_FLAT_PS = 0
 
 # Timing ECO: the clock tree's BUFx24 cells stand 3 um or more from a row's end
 export FIE_ECO_CLOCK_ROW_END_UM = 3
