@@ -95,10 +95,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports status_busy]
 set_output_delay {*}$core_outside -max $half [get_ports status_busy]
 
 # Scan chains
+# A scan output runs on through the top's route to a scan port of the block, with no register between,
+# and that port has half the cycle outside. Leave the route its 75 ps as well. Flat timing read 73 ps
+# from a pipe's scan output to the top's port, where scan_out[20] kept 3.6 ps of setup.
+set scan_route [expr {$fie_shift ? 0.0 : 75.0}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -max $half [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max $half [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max [expr {$half + $scan_route}] [get_ports {scan_out[*]}]
 
 # Scan enable, free in shift and in the flow
 if {$fie_mode ni {func_fresh func_aged}} {
