@@ -476,6 +476,19 @@ route only reports the figure, since its estimate reads clock nets about a
 tenth slower than the routed extraction, and the target check reads every
 clock pin on sign-off's extraction.
 
+Inside the pipe, a clock gate whose registers lie spread is split into
+copies (``FIE_CLOCK_GATE_SPLIT``), one for each group of at most three of
+its leaf drivers within 40 um. Each copy is the same cell as the gate, on
+the gate's clock, enable and test enable nets. It is placed at the centre of
+its group and drives the group without a buffer, and the trunk reaches every
+copy as it reaches any gate. The first copy keeps the gate's name. The span,
+not the two distances, bounds a copy's load, because a copy is not a
+``BUFx24``: at 60 um a slot parameter gate's copy drove 127 um of hops at
+50.0 ps, and at 40 um the worst copy reads 35.7 ps at the clock tree stage.
+Without copies, those gates needed two branch levels and a repeater below
+their buffer, and their branches set the latency to which every other branch
+is padded. The top keeps one gate for each enable.
+
 Power
 ~~~~~
 

@@ -45,6 +45,12 @@ export MAX_ROUTING_LAYER = M6
 # Clock trunk from the pin to the gates
 export FIE_TRUNK_BLOCKS =
 
+# Clock gates whose drivers lie spread over the pipe (the slot parameter
+# gates) took two branch levels and a repeater, which set the latest branch
+# that the balance pads every other branch to. Each gate is split into
+# copies, one for each group of its drivers within this span in um.
+export FIE_CLOCK_GATE_SPLIT ?= 40
+
 # Global route: the pipe has no timing ECO, so slew is mended again after
 # the timing repair
 export FIE_GRT_SLEW_AFTER_TIMING = 1

@@ -322,6 +322,14 @@ set leaf_drivers 0
 set macro_gates 0
 set leaf_buffers 0
 set span [expr {$::env(FIE_LEAF_SPAN) * $dbu}]
+
+# Gate copies: a span in um switches them on
+set split_span 0
+if {[info exists ::env(FIE_CLOCK_GATE_SPLIT)] && $::env(FIE_CLOCK_GATE_SPLIT) ne ""} {
+  set split_span [expr {$::env(FIE_CLOCK_GATE_SPLIT) * $dbu}]
+}
+set split_gates 0
+set gate_copies {}
 foreach iterm $gates {
   set gate [$iterm getInst]
   set output NULL
@@ -389,6 +397,43 @@ foreach iterm $gates {
   $gate setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
   set drivers [drive_groups $leaves ${name}_driver $::env(FIE_LEAF_DRIVER_SIZES) $::env(FIE_DRIVER_SPAN) $::env(FIE_DRIVER_LEAVES)]
   incr leaf_drivers [llength $drivers]
+
+  # Split the gate into copies, one at the centre of each group of its
+  # drivers, each driving its group without branch levels. Every copy takes
+  # the original's clock, enable and test enable nets, so all give the same
+  # gated clock, and the first group keeps the original instance, since scan
+  # and equivalence find the gate by its name.
+  if {$split_span > 0} {
+    set index 0
+    foreach group [split_groups $drivers $::env(FIE_GATE_FANOUT) $split_span] {
+      lassign [centroid $group] x y
+      set copy $gate
+      set copy_net $gated_net
+      if {$index > 0} {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy_$index"]
+        foreach pin [$gate getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+          }
+        }
+        set copy_net [new_clock_net ${name}_copy_${index}_net]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        lappend gate_copies [$copy findITerm $::env(FIE_CLOCK_GATE_PIN)]
+      }
+      $copy setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+      $copy setPlacementStatus PLACED
+      foreach driver [repeat_far $x $y $group ${name}_copy_$index] {
+        [lindex $driver 2] connect $copy_net
+      }
+      $copy_net setSigType CLOCK
+      incr index
+    }
+    if {$index > 1} {
+      incr split_gates
+    }
+    continue
+  }
+
   set level 0
   while {[llength $drivers] > $::env(FIE_GATE_FANOUT)} {
     set branch_span [expr {$::env(FIE_DRIVER_SPAN) * (2 << $level)}]
@@ -459,7 +504,7 @@ if {[llength $loads] > 0} {
   }
   puts "Clock tree: [llength $registers] ungated registers behind $index leaf buffers"
 }
-foreach iterm $gates {
+foreach iterm [concat $gates $gate_copies] {
   lappend sinks [concat [pin_xy $iterm] [list $iterm]]
   $iterm disconnect
 }
@@ -560,6 +605,9 @@ $port_net setSigType CLOCK
 puts [format "Clock tree: %d gates (%d of them for macros), %d blocks and %d macros, %d levels in the main tree" \
   [llength $gates] $macro_gates [llength $blocks] [llength $macros] $depth]
 puts "Clock tree: $leaf_drivers leaf drivers and $leaf_buffers leaf buffers"
+if {$split_span > 0} {
+  puts "Clock tree: $split_gates gates split, [llength $gate_copies] copies added"
+}
 
 # Route the trunk on the grade's layers. The router gives these layers to
 # the clock nets that reach no register or macro clock pin, which are the
