@@ -18,7 +18,8 @@ proc flat_pipe_latency {directory partition} {
   set figures {}
   foreach scene [sta::scenes] {
     set name [$scene name]
-    set path [file join $directory ${partition}_${name}_aged_clock.txt]
+    set corner [expr {$name in {slow typical fast} ? $name : "slow"}]
+    set path [file join $directory ${partition}_${corner}_aged_clock.txt]
     if {![file readable $path]} {
       error "flat reference: $path is missing"
     }
@@ -55,7 +56,14 @@ proc flat_clock_chain {pin} {
     }
     set cell [get_cells -of_objects [lindex $driver 0]]
     set chain [linsert $chain 0 [get_full_name $cell]]
-    set current [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set current [lindex $inputs 0]
+    foreach input $inputs {
+      if {[sta::is_clock $input]} {
+        set current $input
+        break
+      }
+    }
   }
   return $chain
 }
@@ -98,7 +106,9 @@ proc flat_reference {clock partition directory} {
     dict set pins [get_full_name $pipe] [list $pin [flat_arrivals $clock $pin] [flat_clock_chain $pin]]
   }
 
-  # Mean and half spread at each scene
+  # Mean and half spread at each scene. With flat_reference_pipes_at_top,
+  # each pipe counts at the top's own mean, where the timing ECO's pads on
+  # the pipes' feeds will bring it.
   set means {}
   set halves {}
   foreach scene [sta::scenes] {
@@ -112,13 +122,18 @@ proc flat_reference {clock partition directory} {
         incr count
       }
     }
+    set top_mean [expr {$sum / $count}]
     set pipe_count [dict get $inside $name registers]
     set pipe_mid [expr {([dict get $inside $name early_ps] + [dict get $inside $name late_ps]) / 2.0}]
     set pipe_half [expr {([dict get $inside $name late_ps] - [dict get $inside $name early_ps]) / 2.0}]
     set pin_half 0.0
     dict for {label entry} $pins {
       lassign [dict get [lindex $entry 1] $name] early late
-      set sum [expr {$sum + $pipe_count * (($early + $late) / 2.0 + $pipe_mid)}]
+      set pipe_mean [expr {($early + $late) / 2.0 + $pipe_mid}]
+      if {[info exists ::flat_reference_pipes_at_top] && $::flat_reference_pipes_at_top} {
+        set pipe_mean $top_mean
+      }
+      set sum [expr {$sum + $pipe_count * $pipe_mean}]
       set count [expr {$count + $pipe_count}]
       set pin_half [expr {$pin_half + ($late - $early) / 2.0 / [dict size $pins]}]
     }
@@ -128,10 +143,11 @@ proc flat_reference {clock partition directory} {
 
   # Input reference: the top register whose early and late arrivals come
   # nearest those of a pipe register at the mean, at every scene. Input
-  # paths get no reconvergence credit, so only its arrivals count.
-  set best ""
-  set best_off 0.0
-  foreach label [lsort [dict keys $registers]] {
+  # paths get no reconvergence credit, so only its arrivals count. Within
+  # 2 ps of the nearest, the register behind the fewest cells listed in
+  # flat_reference_avoid is taken.
+  set ranked {}
+  foreach label [dict keys $registers] {
     set arrivals [dict get $registers $label]
     set off 0.0
     foreach scene [sta::scenes] {
@@ -145,9 +161,38 @@ proc flat_reference {clock partition directory} {
       set half [dict get $halves $name]
       set off [expr {max($off, abs($early - ($mean - $half)), abs($late - ($mean + $half)))}]
     }
-    if {$best eq "" || $off < $best_off} {
+    lappend ranked [list $off $label]
+  }
+  set avoid {}
+  if {[info exists ::flat_reference_avoid]} {
+    set avoid $::flat_reference_avoid
+  }
+  set best ""
+  set best_behind 0
+  set first_off ""
+  foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    lassign $entry off label
+    if {$off >= 1e9 || ($first_off ne "" && $off > $first_off + 2.0)} {
+      break
+    }
+    if {$first_off eq ""} {
+      set first_off $off
+    }
+    set behind 0
+    if {[llength $avoid] > 0} {
+      foreach driver [flat_clock_chain [get_pins $label]] {
+        if {$driver in $avoid} {
+          incr behind
+        }
+      }
+    }
+    if {$best eq "" || $behind < $best_behind} {
       set best $label
       set best_off $off
+      set best_behind $behind
+    }
+    if {$behind == 0} {
+      break
     }
   }
   if {$best eq ""} {
@@ -158,7 +203,16 @@ proc flat_reference {clock partition directory} {
     puts [format "Flat reference: %s mean %.1f ps, half spread %.1f ps, inputs from %s (%.1f ps off)" \
       $name [dict get $means $name] [dict get $halves $name] $best $best_off]
   }
-  return [dict create clock $clock means $means inside $inside pins $pins input [get_pins $best]]
+  # Shift the input delays by what the register misses: its late arrival at
+  # the slow scene for setup, its early arrival at the fast one for hold
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set slow [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+  set fast [expr {"fast" in $scenes ? "fast" : [lindex $scenes end]}]
+  set arrivals [dict get $registers $best]
+  set input_max [expr {[dict get $means $slow] + [dict get $halves $slow] - [lindex [dict get $arrivals $slow] 1]}]
+  set input_min [expr {[dict get $means $fast] - [dict get $halves $fast] - [lindex [dict get $arrivals $fast] 0]}]
+  return [dict create clock $clock means $means halves $halves inside $inside pins $pins input [get_pins $best] \
+    input_max $input_max input_min $input_min]
 }
 
 # Words for set_input_delay from the flat reference
@@ -166,9 +220,15 @@ proc flat_input {reference} {
   list -clock [dict get $reference clock] -reference_pin [dict get $reference input]
 }
 
+# Shifts {max_shift min_shift} of the input delays from the flat reference
+proc flat_input_shifts {reference} {
+  list [dict get $reference input_max] [dict get $reference input_min]
+}
+
 # Words and offsets {words max_shift min_shift} for set_output_delay on
 # ports. The reference is the clock pin of the pipe that shares the least
-# clock path with the pipes that launch into the ports, and the shifts add
+# clock path with the pipes that launch into the ports, the earliest of them
+# where several share as little, and the shifts add
 # the latency inside it: the early one at the slow scene for setup, the late
 # one at the fast scene for hold. Each is only right at its own scene, and
 # the other scene's check of the same kind comes out easier.
@@ -195,9 +255,11 @@ proc flat_output {reference ports} {
       }
       set shared [expr {max($shared, $common)}]
     }
-    if {$chosen eq "" || $shared < $chosen_shared} {
+    set early [lindex [dict get [lindex [dict get $pins $label] 1] [lindex [lmap scene [sta::scenes] {$scene name}] 0]] 0]
+    if {$chosen eq "" || $shared < $chosen_shared || ($shared == $chosen_shared && $early < $chosen_early)} {
       set chosen $label
       set chosen_shared $shared
+      set chosen_early $early
     }
   }
   lassign [dict get $pins $chosen] pin arrivals

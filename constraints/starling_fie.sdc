@@ -77,6 +77,18 @@ if {$fie_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_bui
   set core_outside [flat_input $core_flat]
 }
 
+# Set an input budget from the mean arrival, or from the flat reference
+proc core_input_delay {budget ports} {
+  global core_outside core_flat
+  set max_shift 0.0
+  set min_shift 0.0
+  if {$core_flat ne ""} {
+    lassign [flat_input_shifts $core_flat] max_shift min_shift
+  }
+  set_input_delay {*}$core_outside -min $min_shift $ports
+  set_input_delay {*}$core_outside -max [expr {$budget + $max_shift}] $ports
+}
+
 # Set an output budget from the mean arrival, or from the flat reference
 set core_flat_shifts {}
 proc core_output_delay {budget ports} {
@@ -97,21 +109,18 @@ proc core_output_delay {budget ports} {
 # Grid link, north edge
 set grid_budget [expr {$fie_shift ? 5000.0 : 590.0}]
 set grid_inputs [get_ports {grid_valid grid_last grid_data[*]}]
-set_input_delay {*}$core_outside -min 0 $grid_inputs
-set_input_delay {*}$core_outside -max $grid_budget $grid_inputs
+core_input_delay $grid_budget $grid_inputs
 core_output_delay $grid_budget [get_ports grid_ready]
 
 # Particle link, west edge
 set part_budget [expr {$fie_shift ? 5000.0 : 410.0}]
 set part_inputs [get_ports {part_valid part_last part_data[*]}]
-set_input_delay {*}$core_outside -min 0 $part_inputs
-set_input_delay {*}$core_outside -max $part_budget $part_inputs
+core_input_delay $part_budget $part_inputs
 core_output_delay $part_budget [get_ports part_ready]
 
 # Force link, east edge
 set force_budget [expr {$fie_shift ? 5000.0 : 365.0}]
-set_input_delay {*}$core_outside -min 0 [get_ports force_ready]
-set_input_delay {*}$core_outside -max $force_budget [get_ports force_ready]
+core_input_delay $force_budget [get_ports force_ready]
 set force_outputs [get_ports {force_valid force_data[*]}]
 core_output_delay $force_budget $force_outputs
 
@@ -127,8 +136,7 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_input_delay {*}$core_outside -max $core_rest $core_scan_in
+core_input_delay $core_rest $core_scan_in
 foreach port $core_scan_out {
   core_output_delay $core_rest $port
 }
@@ -137,15 +145,13 @@ foreach port $core_scan_out {
 # The tester changes scan_en between shift and capture at the shift clock, so the shift modes time it
 # like the scan pins, and the functional modes hold it at 0.
 if {$fie_shift} {
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
+  core_input_delay $core_rest [get_ports scan_en]
   # Both shift clocks run at 10 ns from the tester, so scan_en must also settle at the fabric_clk
   # registers and clock gates within one shift cycle. This bound replaces the one-core-cycle crossing
   # bound below, which is meant for data between the running clocks.
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk] $core_period
 } elseif {$fie_mode eq "flow"} {
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$core_outside -max $core_rest [get_ports scan_en]
+  core_input_delay $core_rest [get_ports scan_en]
   # scan_en is static while the fabric clock runs at speed, and the shift modes time it into the
   # fabric domain at 10 ns. The one-cycle crossing bound of core_clk into fabric_clk would otherwise
   # count the tree's latency against a test pin.

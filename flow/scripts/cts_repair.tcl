@@ -3,9 +3,11 @@ source $::env(FIE_FLOW)/scripts/clock_balance.tcl
 
 # Read the constraints again with the tree built, so that port delays count
 # from the registers' mean clock arrival, or at the top from flat timing's
-# reference. Estimate the wires before and after, since the timer keeps the
+# reference with the pipes at the top's mean, where the timing ECO brings
+# them. Estimate the wires before and after, since the timer keeps the
 # reduced nets from before the port loads.
 set ::clock_tree_built 1
+set ::flat_reference_pipes_at_top 1
 estimate_parasitics -placement
 read_sdc $::env(FIE_SDC_FILE)
 set_propagated_clock [all_clocks]
