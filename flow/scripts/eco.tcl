@@ -57,17 +57,111 @@ proc route_changes {block before step} {
     -output_maze $::env(RESULTS_DIR)/eco_${step}_maze.log -verbose 1
 }
 
-# Move the clock buffers first and route them, so that the timing repair
-# and the port budgets' reference read the clock tree as it will stay. Moved
-# within the timing repair, the tree shifted the input reference's arrival
-# at FF by 8 ps after the constraints had been read.
-set before [note_cells $block]
 remove_fillers
-global_route -start_incremental
 
+# Report the worst slacks, hold at the fast corner too
+proc slack_line {label} {
+  set hold_fast ""
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq "fast"} {
+      set hold_fast [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    }
+  }
+  puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (fast %.1f ps)" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $hold_fast]
+}
+
+# Extract the routed wires and read them into each corner on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_0_routed.spef
+proc read_parasitics {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_0_routed.spef
+  }
+}
+read_parasitics
+
+# Read the constraints with the tree built, on the extracted wires, since
+# the port budgets take their reference from the clock arrivals. Read the
+# wires again, as the timer keeps the reduced nets from before the port loads.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FIE_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_parasitics
+}
+read_constraints
+slack_line "routed"
+
+# Note every cell's master and place
+set before [note_cells $block]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Bring each pipe's registers to the mean of the top's own on the routed
+# wires, by pads on the pipe's feed. The clock tree stage balances a pipe by
+# its final latency but the top's branches on placement estimates, and the
+# top's registers came out 23 ps later than the pipes' at SS and 15 ps at FF
+# on sign-off's extraction. Flat timing then counted the ports from a pipe's
+# register and the top alone from its own, 20 ps apart.
+set sum 0.0
+set count 0
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrivals [flat_arrivals core_clk $pin]
+  if {[dict exists $arrivals slow]} {
+    lassign [dict get $arrivals slow] early late
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+}
+set top_mean [expr {$sum / $count}]
+set inside [dict get [flat_pipe_latency $::env(FIE_FLAT_CLOCK_DIR) fie_pipe] slow]
+set inside_mid [expr {([dict get $inside early_ps] + [dict get $inside late_ps]) / 2.0}]
+set pad_master [[ord::get_db] findMaster $::env(FIE_CLOCK_PAD_BUFFER)]
+set moved_nets {}
+foreach pipe [get_cells -filter "ref_name == fie_pipe"] {
+  set name [get_full_name $pipe]
+  set label [regsub -all {[][\\]} $name {_}]
+  lassign [dict get [flat_arrivals core_clk [get_pins $name/core_clk]] slow] early late
+  set gap [expr {$top_mean - ($early + $late) / 2.0 - $inside_mid}]
+  set pads [expr {max(0, int(floor($gap / $::env(FIE_CLOCK_PAD_PS) + 0.5)))}]
+  puts [format "ECO: %s registers %.1f ps before the top's mean of %.1f ps at SS, %d pads on its feed" \
+    $name $gap $top_mean $pads]
+  set buffer [$block findInst clock_block_$label]
+  if {$buffer eq "NULL"} {
+    error "ECO: no feed buffer for $name"
+  }
+  set input [[$buffer findITerm A] getNet]
+  set load [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  for {set index 0} {$index < $pads} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master clock_block_pad_${label}_$index]
+    set pad_net [odb::dbNet_create $block clock_block_pad_${label}_${index}_net]
+    $pad_net setSigType CLOCK
+    $load disconnect
+    $load connect $pad_net
+    [$pad findITerm Y] connect $pad_net
+    [$pad findITerm A] connect $input
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    lappend moved_nets [$pad_net getName] [$input getName]
+    set load [$pad findITerm A]
+  }
+}
+
+set moved_buffers {}
 # Move the clock tree's strongest buffers at least FIE_ECO_CLOCK_ROW_END_UM
-# from a row's end beside a pipe or an SRAM, or to the middle of a shorter
-# row. A rail's end beside a macro is fed from one side only, and a trunk
+# from a row's end beside a pipe or an SRAM. In a row too short for that, a
+# channel between macros, move the trunk's own buffers to the middle and leave
+# a gate's buffer and branches. Left at their row ends, trunk nodes in the
+# channel beside a pipe read 1.17% of drop on VSS. Moved to the middle of a
+# 7.5 um channel, a gate's buffer and branches drew their net through it again,
+# and its far branch read 61.7 ps of clock slew against 47.6 ps unmoved. A rail's end beside a macro is fed from one side only, and a trunk
 # node 0.9 um from the end of a row beside an east pipe read 7.1 mV (1.01 %)
 # of static drop at sign-off (run 31).
 set site_width 0
@@ -123,10 +217,12 @@ foreach inst [$block getInsts] {
     if {$x < $x0 || $x + $width > $x1} {
       continue
     }
-    if {$x1 - $x0 < 2 * $row_end + $width} {
+    if {$x1 - $x0 >= 2 * $row_end + $width} {
+      set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
+    } elseif {[string match clock_* [$inst getName]]} {
       set aim [expr {($x0 + $x1 - $width) / 2}]
     } else {
-      set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
+      break
     }
     set near_end [expr {$aim > $x ? $x0 : $x1}]
     if {$aim == $x || ![ends_at_macro $near_end $y $macro_boxes $row_end $row_height]} {
@@ -145,6 +241,7 @@ foreach inst [$block getInsts] {
       }
     }
     $inst setLocation $aim $y
+    lappend moved_buffers [$inst getName]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         lappend moved_nets [[$iterm getNet] getName]
@@ -163,43 +260,16 @@ if {[info exists moved_nets] && [info exists ::env(FIE_NET_LAYERS_TCL)] && $::en
   source $::env(FIE_NET_LAYERS_TCL)
   route_nets_on [lsort -unique $moved_nets] [dict get $grade_trunk_layers $::env(DESIGN_NAME)]
 }
-route_changes $block $before clock
 
-# Extract the routed wires and read them into each corner on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_0_routed.spef
-proc read_parasitics {} {
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $::env(RESULTS_DIR)/5_0_routed.spef
-  }
-}
-read_parasitics
-
-# Read the constraints with the tree built, on the extracted wires, since
-# the port budgets take their reference from the clock arrivals. Read the
-# wires again, as the timer keeps the reduced nets from before the port loads.
-set ::clock_tree_built 1
-read_sdc $::env(FIE_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_parasitics
-proc slack_line {label} {
-  set hold_fast ""
-  foreach scene [sta::scenes] {
-    if {[$scene name] eq "fast"} {
-      set hold_fast [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-    }
-  }
-  puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (fast %.1f ps)" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $hold_fast]
-}
-slack_line "routed"
+# Read the constraints again, so that the flat reference counts the pads.
+# The input reference keeps off the moved buffers' registers, whose arrivals
+# the old wires still give: chosen under one, it moved 8 ps at FF once the
+# nets were routed again.
+set ::flat_reference_avoid $moved_buffers
+read_constraints
+slack_line "pipes padded and clock buffers moved"
 
 # Repair setup, then hold, on the extracted wires
-set before [note_cells $block]
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Mend slew, capacitance and fanout first, with room for the sign-off extraction.
 # Free test_mode for it: held constant by case analysis, its nets were skipped,
 # but sign-off holds their slew to the limit as well.
