@@ -408,16 +408,51 @@ input flops see the same skew as a hold requirement, because the minimum
 input delay is zero. Their hold padding fits in the 276 ps that the input path
 leaves.
 
+A pipe's scan outputs reach the block's scan ports through the top's route,
+with no register between, so the pipe budgets half the period and 75 ps
+outside them in the functional modes. Flat timing read 73 ps of top route
+behind a pipe's scan output.
+
+Flat timing and the flow
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Chip integration times the block flat, where the mean clock arrival runs over
+every register, the pipes' own included, and the pipes hold six in seven of
+them. Flat timing therefore counts the budgets from a pipe's register, which
+shares only the way to the clock root with the top's registers. The top alone
+counts from its own registers. The two agree only when the pipes' registers
+and the top's have the same mean arrival, and in release 1.2 the top's came
+out 23 ps later at SS and 15 ps at FF on sign-off's extraction, because the
+clock tree stage balances a pipe by its routed latency but the top's branches
+on placement estimates, which grow more to the routed tree.
+
+The timing ECO therefore pads each pipe's clock feed on the routed wires, one
+``BUFx4`` pad for each 30 ps that its registers lie before the top's mean at
+SS. From the clock tree stage on, the flow's constraints count the budgets
+from flat timing's reference with the pipes at the top's mean, where the ECO
+will bring them, and at the ECO from the flat mean of the routed layout. The
+pipe's view sessions write the mean latency inside the pipe at each corner
+(``views/fie_pipe_CORNER_aged_clock.txt``). Inputs count from the top register
+whose early and late arrival come nearest a pipe register at that mean, with
+the remainder added to the input delays. Outputs count from a pipe's clock
+pin, whose path to the root is the one that flat timing's reference shares
+with the top, plus the latency inside the pipe: the early one at SS for
+setup, the late one at FF for hold. Setup at FF and hold at SS on outputs are
+therefore read too easily by the flow, and flat timing checks them.
+
 The timer counts each budget from a register near the mean, with that
 register's own derated arrival, late for setup and early for hold. Every ps
 of lateness of the capture registers therefore costs hold at FF, which hold
 buffers repair at about 2.1 ps of SS delay each, while every ps of
 earliness costs one ps of setup at SS. The grid link's capture registers are
-aimed at the mean (``FIE_PORT_CAPTURE_LATE_PS``), and the clock tree stage
-stops when their mean arrival lies outside 15 ps before to 20 ps after the
-block's mean at SS or FF (``FIE_PORT_CAPTURE_WINDOW_PS``). The lower bound
-allows for the balance, which pads in steps of 30 ps and leaves a branch
-within 10 ps of its aim. Release 1.1 aimed them 55 ps late, read from one
+aimed 30 ps before the mean (``FIE_CLOCK_BRANCH_EARLY_PS`` on their gate,
+``FIE_PORT_CAPTURE_LATE_PS``), and the clock tree stage stops when their mean
+arrival lies outside 45 ps before to 20 ps after the block's mean at SS or FF
+(``FIE_PORT_CAPTURE_WINDOW_PS``), the limit of sign-off's port skew check
+(5% of the period). A ps of early clock at the capture registers costs about
+0.9 ps of setup at SS and gives 0.6 ps of hold at FF, where a hold buffer's
+ps at FF costs 1.7 ps at SS, so the early clock widens the link's window
+between setup at SS and hold at FF by about a quarter of the skew. Release 1.1 aimed them 55 ps late, read from one
 routed layout, and its ten hold buffers took 26 ps of the window from
 release 1.0.
 
@@ -488,6 +523,37 @@ not the two distances, bounds a copy's load, because a copy is not a
 Without copies, those gates needed two branch levels and a repeater below
 their buffer, and their branches set the latency to which every other branch
 is padded. The top keeps one gate for each enable.
+
+At the top, hops are repeated at 65 um (``FIE_CLOCK_REPEAT_UM``). The top's
+clock nets run along the channels between the store, the pipes and the
+central column, where a gate's 71 um hop between the store and a pipe was
+routed a third longer than its distance and read 52.5 ps of slew at SS.
+
+Pipe clock latency
+^^^^^^^^^^^^^^^^^^
+
+A partition of the pipe's size (a die of 140 um by 120 um) needs a port
+buffer, a trunk node with one repeater and two levels down to 16 taps, and
+below each tap a gate, a leaf driver and a leaf buffer. Each
+stage is a loaded SLVT buffer or gate of about 30 to 37 ps at SS aged, so
+the path is eight stages long:
+
+============================================  ============
+stage (latest register, SS aged, late)        ps
+============================================  ============
+pin and port buffer                           30
+trunk node, repeater and two levels           133
+clock gate (``ICGx5``)                        37
+leaf driver and leaf buffer                   61
+total                                         261
+============================================  ============
+
+The pipe's final mean is 261.7 ps (six-thread build, final report). A gate
+whose registers spread over the pipe adds a gate buffer, two branch levels
+and a repeater, four stages or about 120 ps, to its branch, and the balance
+pads every other branch to the latest one. That set the mean of release 1.2
+at 318.3 ps. With gate copies no branch needs more than the eight stages,
+and the latest branch is a small gate with no pads.
 
 Power
 ~~~~~

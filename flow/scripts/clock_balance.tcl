@@ -216,6 +216,13 @@ if {[llength $feeds] > 0} {
     $target $latest $count]
 }
 
+# Branches aimed before the target (FIE_CLOCK_BRANCH_EARLY_PS, pairs of a
+# gate name pattern and ps)
+set branch_early {}
+if {[info exists ::env(FIE_CLOCK_BRANCH_EARLY_PS)]} {
+  set branch_early $::env(FIE_CLOCK_BRANCH_EARLY_PS)
+}
+
 set trunk_pad_nets {}
 for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
   set times [lmap entry $arrivals {lindex $entry 1}]
@@ -223,8 +230,15 @@ for {set round 0} {$round < $::env(FIE_CLOCK_BALANCE_ROUNDS)} {incr round} {
   set pads 0
   foreach entry $arrivals {
     lassign $entry inst time kind
-    set count [expr {int(floor(($target - $time) / $step + 0.5))}]
-    if {$target - $time <= $tolerance || $count <= 0} {
+    set aim $target
+    foreach {pattern early} $branch_early {
+      if {[string match $pattern [$inst getName]]} {
+        set aim [expr {$target - $early}]
+        break
+      }
+    }
+    set count [expr {int(floor(($aim - $time) / $step + 0.5))}]
+    if {$aim - $time <= $tolerance || $count <= 0} {
       continue
     }
     set name "[regsub -all {[][\\]} [$inst getName] {_}]_pad_$round"

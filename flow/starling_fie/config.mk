@@ -46,13 +46,14 @@ export FIE_PORT_DEPTH ?= 20
 export FIE_PORT_LEVELS ?= 2
 
 # Clock the registers on the links' port paths near the mean arrival, the
-# grid link's capture registers at it, and other capture registers 15 ps
-# after it. The clock tree stage stops when the grid link's capture
+# grid link's capture registers 30 ps before it, and other capture registers
+# 15 ps after it. The clock tree stage stops when the grid link's capture
 # registers lie outside the plan's window around the mean at SS or FF (plan,
 # Sizes and margins, Port budgets).
 export FIE_PORT_SKEW_PORTS = grid_* part_* force_*
-export FIE_PORT_CAPTURE_LATE_PS = grid_* 0 * 15
-export FIE_PORT_CAPTURE_WINDOW_PS = grid_* -15 20
+export FIE_PORT_CAPTURE_LATE_PS = grid_* -30 * 15
+export FIE_PORT_CAPTURE_WINDOW_PS = grid_* -45 20
+export FIE_CLOCK_BRANCH_EARLY_PS = u_grid_rx.u_link.u_edge_gate.u_icg 30
 
 # Pins: horizontal layers on the west and east edges, vertical ones north and south
 export IO_PLACER_H = M4 M6
@@ -76,6 +77,12 @@ export FIE_FLAT_CLOCK_DIR = $(FIE_PIPE_VIEWS)
 export FIE_PORT_FIGURES = grid_inputs {grid_valid grid_last grid_data[*]} grid_ready grid_ready \
   part_inputs {part_valid part_last part_data[*]} part_ready part_ready \
   force_ready force_ready force_outputs {force_valid force_data[*]} scan_outputs {scan_out[*]}
+
+# Repeat the top's clock hops at 65 um, not 80. The 80 um of the plan allow
+# 5% for the route's corners, but a hop that runs along a channel between
+# macros was routed a third longer: a gate's 71 um hop between the store and
+# a pipe read 52.5 ps of slew, over the 50 ps limit.
+export FIE_CLOCK_REPEAT_UM = 65
 
 # Pad a short branch above its clock gate, not below it. Padded below, a gate
 # over few registers was clocked 300 ps before the registers that compute its
