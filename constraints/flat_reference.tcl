@@ -198,6 +198,9 @@ proc flat_reference {clock partition directory} {
   if {$best eq ""} {
     error "flat reference: no top register of $clock has a clock arrival"
   }
+  if {$best_off > 10.0} {
+    error [format "flat reference: the nearest top register lies %.1f ps off the flat reference" $best_off]
+  }
   foreach scene [sta::scenes] {
     set name [$scene name]
     puts [format "Flat reference: %s mean %.1f ps, half spread %.1f ps, inputs from %s (%.1f ps off)" \

@@ -156,12 +156,8 @@ foreach pipe [get_cells -filter "ref_name == fie_pipe"] {
 
 set moved_buffers {}
 # Move the clock tree's strongest buffers at least FIE_ECO_CLOCK_ROW_END_UM
-# from a row's end beside a pipe or an SRAM. In a row too short for that, a
-# channel between macros, move the trunk's own buffers to the middle and leave
-# a gate's buffer and branches. Left at their row ends, trunk nodes in the
-# channel beside a pipe read 1.17% of drop on VSS. Moved to the middle of a
-# 7.5 um channel, a gate's buffer and branches drew their net through it again,
-# and its far branch read 61.7 ps of clock slew against 47.6 ps unmoved. A rail's end beside a macro is fed from one side only, and a trunk
+# from a row's end beside a pipe or an SRAM, or to the middle of a shorter
+# row. A rail's end beside a macro is fed from one side only, and a trunk
 # node 0.9 um from the end of a row beside an east pipe read 7.1 mV (1.01 %)
 # of static drop at sign-off (run 31).
 set site_width 0
@@ -207,6 +203,15 @@ foreach inst [$block getInsts] {
   if {[$master getName] ni $::env(FIE_ECO_CLOCK_ROW_END_CELLS)} {
     continue
   }
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {!$clock_driver} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set width [$master getWidth]
   if {![dict exists $row_spans $y]} {
@@ -217,12 +222,10 @@ foreach inst [$block getInsts] {
     if {$x < $x0 || $x + $width > $x1} {
       continue
     }
-    if {$x1 - $x0 >= 2 * $row_end + $width} {
-      set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
-    } elseif {[string match clock_* [$inst getName]]} {
+    if {$x1 - $x0 < 2 * $row_end + $width} {
       set aim [expr {($x0 + $x1 - $width) / 2}]
     } else {
-      break
+      set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
     }
     set near_end [expr {$aim > $x ? $x0 : $x1}]
     if {$aim == $x || ![ends_at_macro $near_end $y $macro_boxes $row_end $row_height]} {

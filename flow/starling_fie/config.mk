@@ -98,9 +98,9 @@ export PRE_FINAL_REPORT_TCL = $(FIE_FLOW)/starling_fie/layer_rc.tcl
 export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
 export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 
-# Timing ECO: hold to 8 ps, and on the link inputs to 10 ps, since the flat
-# reference read the part inputs' hold 3.4 ps above flat timing on the same
-# extraction (10.7 ps against 7.3 ps)
+# Timing ECO: hold to 8 ps, and on the link inputs to 10 ps, since the flow
+# read the particle inputs' hold 1.7 ps above flat timing on sign-off's
+# extraction (10.6 ps against 8.9 ps)
 export FIE_ECO_HOLD_MARGIN = 8
 export FIE_ECO_PORT_HOLD_MARGIN = 10
 
@@ -113,6 +113,9 @@ export FIE_ECO_SETUP_MARGIN = 12
 # rest, since the flow now times them on flat timing's reference
 export FIE_ECO_PORT_FLAT_PS = 0
 
-# Timing ECO: the clock tree's BUFx24 cells stand 3 um or more from a row's end
+# Timing ECO: the clock tree's BUFx24 cells, balance pads and gates stand
+# 3 um or more from a row's end beside a macro. A gate's three pads at the
+# end of a channel row beside a pipe read 1.08% of drop on VSS.
 export FIE_ECO_CLOCK_ROW_END_UM = 3
-export FIE_ECO_CLOCK_ROW_END_CELLS = BUFx24_ASAP7_75t_SL
+export FIE_ECO_CLOCK_ROW_END_CELLS = BUFx24_ASAP7_75t_SL BUFx4_ASAP7_75t_SL ICGx2_ASAP7_75t_SL \
+  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
