@@ -10,7 +10,7 @@ FLOW_MODE ?= flow
 STAGE ?= 3_place
 MODE ?= func_aged
 
-.PHONY: all grade synth place abstract-pipe handoff signoff clean FORCE
+.PHONY: all grade synth place abstract-pipe pipe-cts-latency handoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -234,6 +234,18 @@ $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib): $(PIPE_V
 	cp $(PIPE_VIEWS)/fie_pipe_$*_aged.lib $@
 
 abstract-pipe: $(PIPE_VIEWS)/fie_pipe.lef $(foreach corner,$(VIEW_CORNERS),$(PIPE_VIEWS)/fie_pipe_$(corner).lib)
+
+# The pipe's clock latency at the clock tree stage, at each corner, aged:
+# view sessions on the stage's database with placement estimates, into
+# build/fie_pipe/views_4_cts, each corner's figures in its _clock.txt
+PIPE_CTS_VIEWS := $(BUILD)/fie_pipe/views_4_cts
+pipe-cts-latency: $(BUILD)/fie_pipe/stamps/final.out.sha flow/scripts/abstract.tcl
+	rm -rf $(PIPE_CTS_VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(fie_pipe_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=cts_views_$(corner) \
+	    FIE_VIEW_CORNER=$(corner) FIE_VIEW_AGE=aged FIE_VIEW_STAGE=4_cts FIE_VIEW_DIR=$(abspath $(PIPE_CTS_VIEWS)) > /dev/null && \
+	  test -s $(PIPE_CTS_VIEWS)/fie_pipe_$(corner)_aged_clock.txt && \
+	  echo "Clock latency at the clock tree stage, $(corner) aged:" $$(cat $(PIPE_CTS_VIEWS)/fie_pipe_$(corner)_aged_clock.txt) &&) true
 
 # The pipe as the top reads it: views, GDS and the clock latency of its final report
 PIPE_RELEASE := $(PIPE_VIEWS)/fie_pipe_slow.lib $(PIPE_VIEWS)/fie_pipe_fast.lib $(PIPE_VIEWS)/fie_pipe.lef \

@@ -135,9 +135,11 @@ clock-slew:
 	  if [ ! -s $$file ]; then echo "clock slew: $$session FAIL: no result"; failed=$$((failed + 1)); continue; fi; \
 	  awk -v session=$$session '$$1 == "worst_ps" { worst = $$2 } $$1 == "worst_pin" { pin = $$2 } \
 	    $$1 == "limit_ps" { limit = $$2 } $$1 == "clock_pins" { pins = $$2 } $$1 == "over_limit" { over = $$2 } \
+	    $$1 == "latency_late_mean_ps" { mean = $$2 } $$1 == "latency_latest_ps" { latest = $$2 } \
+	    $$1 == "balance_pads" { pads = $$2 } \
 	    END { failed = over > 0 || pins == 0; \
-	      printf "clock slew: %-28s %s %6.1f ps at %s, %d of %d pins over %g ps\n", \
-	        session, failed ? "FAIL" : "PASS", worst, pin, over, pins, limit; exit failed }' $$file || failed=$$((failed + 1)); \
+	      printf "clock slew: %-28s %s %6.1f ps at %s, %d of %d pins over %g ps; latency mean %.1f ps, latest %.1f ps, %d pads\n", \
+	        session, failed ? "FAIL" : "PASS", worst, pin, over, pins, limit, mean, latest, pads; exit failed }' $$file || failed=$$((failed + 1)); \
 	done; \
 	echo "clock slew: $$(( $(words $(CLOCK_SLEW_SESSIONS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -34,6 +34,8 @@ CLOCK_SLEW_MODES = ("func_fresh", "func_aged")
 CLOCK_SLEW_OPTIONAL_MODES = ("shift_fresh", "shift_aged")
 CLOCK_SLEW_CORNERS = ("SS", "TT", "FF")
 CLOCK_SLEW_COUNTS = ("clock_sources", "clock_nets", "clock_pins", "clock_sinks", "unannotated_clock_nets", "over_limit")
+# Register clock latency of the session, read where given
+CLOCK_SLEW_LATENCIES = ("latency_late_mean_ps", "latency_early_mean_ps", "latency_latest_ps")
 ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
 
 
@@ -448,11 +450,12 @@ def read_clock_slew(path, scope, mode, corner):
                 values["inputs"].append(fields[2])
             elif len(fields) == 3 and fields[0] == "over":
                 values["over"].append((fields[1], float(fields[2])))
-            elif len(fields) == 2 and fields[0] in ("scope", "design", "mode", "age", "corner", "worst_pin"):
+            elif len(fields) == 2 and fields[0] in ("scope", "design", "mode", "age", "corner", "worst_pin",
+                                                     "latency_latest_pin"):
                 values[fields[0]] = fields[1]
-            elif len(fields) == 2 and fields[0] in ("limit_ps", "worst_ps"):
+            elif len(fields) == 2 and fields[0] in ("limit_ps", "worst_ps") + CLOCK_SLEW_LATENCIES:
                 values[fields[0]] = float(fields[1])
-            elif len(fields) == 2 and fields[0] in CLOCK_SLEW_COUNTS:
+            elif len(fields) == 2 and fields[0] in CLOCK_SLEW_COUNTS + ("latency_registers", "balance_pads"):
                 values[fields[0]] = int(fields[1])
             else:
                 raise ValueError

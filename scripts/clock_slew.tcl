@@ -218,6 +218,53 @@ dict for {name pin} $network {
 }
 set over [lsort -real -decreasing -index 1 $over]
 
+# Read the clock latency of the scope's registers, late and early, as flat
+# timing's reference counts it: clock pins of registers only, with SRAMs,
+# partitions and clock gates left out. The balance pads are the cells whose
+# names the clock balance gives them.
+set late_sum 0.0
+set early_sum 0.0
+set latest -1.0
+set latest_pin ""
+set registers 0
+foreach name $sinks {
+  set pin [dict get $network $name]
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set master [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+  if {[llength $master] != 1 || [get_property $master is_memory]
+      || [string match fakeram* [get_name $master]] || [string match fie_pipe* [get_name $master]]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "clock slew: $name has no clock arrival"
+  }
+  set late_sum [expr {$late_sum + $late}]
+  set early_sum [expr {$early_sum + $early}]
+  if {$late > $latest} {
+    set latest $late
+    set latest_pin $name
+  }
+  incr registers
+}
+if {$registers == 0} {
+  error "clock slew: no register clock pin with an arrival"
+}
+set pads 0
+foreach name $drivers {
+  set pin [dict get $network $name]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set leaf [lindex [split [get_name [get_cells -of_objects $pin]] .] end]
+  if {[regexp {_pad_\d+_\d+$|_port_pad_\d+$|^clock_block_pad_} $leaf]} {
+    incr pads
+  }
+}
+
 # Write the result. The file appears only when the session is complete.
 set result [open $out.new w]
 puts $result "scope $scope\ndesign $design\nmode $mode\nage $age\ncorner $corner"
@@ -236,11 +283,18 @@ puts $result "clock_sinks [llength $sinks]"
 puts $result "unannotated_clock_nets [llength $bare]"
 puts $result [format "worst_ps %.1f" $worst]
 puts $result "worst_pin $worst_pin"
+puts $result "latency_registers $registers"
+puts $result [format "latency_late_mean_ps %.1f\nlatency_early_mean_ps %.1f\nlatency_latest_ps %.1f" \
+  [expr {$late_sum / $registers}] [expr {$early_sum / $registers}] $latest]
+puts $result "latency_latest_pin $latest_pin"
+puts $result "balance_pads $pads"
 puts $result "over_limit [llength $over]"
 foreach item $over {
   puts $result [format "over %s %.1f" {*}$item]
 }
 close $result
 file rename -force $out.new $out
+puts [format "Clock slew: %d registers, mean latency %.1f ps late and %.1f ps early, latest %.1f ps, %d balance pads" \
+  $registers [expr {$late_sum / $registers}] [expr {$early_sum / $registers}] $latest $pads]
 puts [format "Clock slew: %s %s %s worst %.1f ps at %s, %d of %d pins over %g ps" \
   $scope $mode $corner $worst $worst_pin [llength $over] [dict size $network] $limit]

@@ -15,6 +15,7 @@ PIPE_MASTER = "fie_pipe"
 
 ROLES = [
     "clock tree drivers and repeaters",
+    "clock balance pads",
     "clock gates",
     "registers",
     "hold buffers",
@@ -102,6 +103,8 @@ def role_of(name, master):
         return "tie, tap, fill and decap cells"
     if re.match(r"^scan_(enable|out)_buffer", leaf):
         return "scan enable and scan out buffers"
+    if re.search(r"(_pad_\d+_\d+|_port_pad_\d+)$", leaf) or leaf.startswith("clock_block_pad_"):
+        return "clock balance pads"
     if is_clock_tree_name(name):
         return "clock tree drivers and repeaters"
     if re.match(r"^hold\d+$", leaf):
@@ -121,7 +124,7 @@ def role_of(name, master):
 def step_of(name, master):
     role = role_of(name, master)
     leaf = leaf_name(name)
-    if role == "clock tree drivers and repeaters":
+    if role in ("clock tree drivers and repeaters", "clock balance pads"):
         return "clock tree"
     if role == "hold buffers":
         return "hold repair"

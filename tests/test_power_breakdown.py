@@ -107,6 +107,23 @@ def check_good(base, failures):
     print("test_power_breakdown: good case passes with the expected figures")
 
 
+def check_pad_role(base, failures):
+    # A balance pad takes its own role, and its step stays the clock tree's
+    work = fresh(base)
+    for name in ("power/instances.tsv", "layout/final.v", "stages/route.v"):
+        path = work / "power_top" / name
+        path.write_text(path.read_text().replace("clock_registers_0", "clock_registers_pad_1_0"))
+    result = run(work)
+    if result.returncode != 0:
+        failures.append(f"pad case failed: {result.stderr.strip()}")
+        return
+    text = (work / "top.rst").read_text()
+    roles = table_rows(text, "Power by cell role (mW)")
+    expect(failures, "pad role", roles.get("clock balance pads"), ["1", "0.100", "0.100", "0.000", "0.200"])
+    expect(failures, "clock tree role without the pad", roles["clock tree drivers and repeaters"],
+           ["2", "0.400", "0.300", "0.000", "0.700"])
+
+
 def remove_power(work):
     path = work / "power_top" / "report.json"
     report = json.loads(path.read_text())
@@ -149,6 +166,7 @@ def main():
     with tempfile.TemporaryDirectory() as base:
         base = Path(base)
         check_good(base, failures)
+        check_pad_role(base, failures)
         for label, damage, message in BAD_CASES:
             work = fresh(base)
             damage(work)

@@ -46,6 +46,7 @@ puts "Views: $views/$::env(DESIGN_NAME)_${corner}_$age.lib"
 set_driving_cell -lib_cell $::env(FIE_BLOCK_BUFFER) -pin Y [get_ports core_clk]
 set early 0.0
 set late 0.0
+set latest 0.0
 set count 0
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -63,16 +64,18 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   }
   set early [expr {$early + [get_property $pin arrival_min_rise]}]
   set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   incr count
 }
 if {$count == 0} {
   error "views: no register of core_clk has a clock arrival"
 }
 set stream [open $views/$::env(DESIGN_NAME)_${corner}_${age}_clock.txt w]
-puts $stream [format "registers %d\nearly_ps %.2f\nlate_ps %.2f" $count [expr {$early / $count}] [expr {$late / $count}]]
+puts $stream [format "registers %d\nearly_ps %.2f\nlate_ps %.2f\nlatest_ps %.2f" $count [expr {$early / $count}] \
+  [expr {$late / $count}] $latest]
 close $stream
-puts [format "Views: %d registers, mean clock latency %.1f ps early and %.1f ps late" $count \
-  [expr {$early / $count}] [expr {$late / $count}]]
+puts [format "Views: %d registers, mean clock latency %.1f ps early and %.1f ps late, latest %.1f ps" $count \
+  [expr {$early / $count}] [expr {$late / $count}] $latest]
 
 # Write the abstract once, from the first session
 if {$corner eq "slow" && $age eq "aged"} {
