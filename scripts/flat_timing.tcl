@@ -123,7 +123,101 @@ if {[llength $::core_outside] == 4} {
   puts $stream [format "early_ps %.2f\nlate_ps %.2f" $early $late]
 }
 
-# Write each link's worst setup and hold, where the links are given
+# Clock pins on the way from the clock source to a register's clock pin,
+# with their late arrivals, from the clock path of a timed path that ends
+# at the register
+proc clock_way {pin} {
+  set cell [get_cells -of_objects $pin]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $pin]} {
+      continue
+    }
+    set ends [find_timing_paths -to $input -path_delay max]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set clock_path [[lindex $ends 0] target_clk_path]
+    if {$clock_path eq "NULL" || $clock_path eq ""} {
+      continue
+    }
+    set way [dict create]
+    foreach item [$clock_path pins] {
+      dict set way [get_full_name $item] [get_property $item arrival_max_rise]
+    }
+    if {[dict exists $way [get_full_name $pin]]} {
+      return $way
+    }
+  }
+  error "flat timing: no timed path ends at [get_full_name $cell] on the clock of [get_full_name $pin]"
+}
+
+# The clock path that a register and the reference do not share: the late
+# arrival at each beyond the last pin that both clock paths pass
+proc unshared_clock {pin reference} {
+  set mine [clock_way $pin]
+  set theirs [clock_way $reference]
+  set branch ""
+  set at -1.0
+  dict for {name late} $mine {
+    if {[dict exists $theirs $name] && $late > $at} {
+      set branch $name
+      set at $late
+    }
+  }
+  if {$branch eq ""} {
+    error "flat timing: [get_full_name $pin] and [get_full_name $reference] share no clock pin\
+      ([dict size $mine] and [dict size $theirs] clock pins on their ways)"
+  }
+  list $branch [expr {[get_property $pin arrival_max_rise] - $at}] \
+    [expr {[get_property $reference arrival_max_rise] - $at}]
+}
+
+# Clock pin of the register at a port path's inner end, or none where the
+# path runs from port to port. The path's pins run from its end back to its
+# start, and past a launching register's clock pin on into its clock path.
+proc inner_clock_pin {path_end port} {
+  set pins [[$path_end path] pins]
+  if {[get_property $port direction] eq "input"} {
+    set cell [get_cells -quiet -of_objects [lindex $pins 0]]
+    if {[llength $cell] == 0} {
+      return ""
+    }
+    set clocks [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    return [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : ""}]
+  }
+  foreach pin $pins {
+    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Clock pin of the register on a link's worst setup path that has one
+proc link_register {ports} {
+  set worst ""
+  set found ""
+  foreach port $ports {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach path_end [find_timing_paths $side $port -path_delay max -group_path_count 20 \
+        -endpoint_path_count 20 -unique_paths_to_endpoint] {
+      set pin [inner_clock_pin $path_end $port]
+      set slack [$path_end slack]
+      if {$pin ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+        set found $pin
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "flat timing: no timed path at [get_full_name [lindex $ports 0]] has a register at its inner end"
+  }
+  return $found
+}
+
+# Write each link's worst setup and hold, where the links are given, and
+# the clock path that the register of its worst setup path through one and
+# the reference do not share
 if {[info exists ::env(FIE_FLAT_LINKS)] && $::env(FIE_FLAT_LINKS) ne ""} {
   foreach {link patterns} $::env(FIE_FLAT_LINKS) {
     set ports [get_ports $patterns]
@@ -145,6 +239,11 @@ if {[info exists ::env(FIE_FLAT_LINKS)] && $::env(FIE_FLAT_LINKS) ne ""} {
       lappend slacks $worst
     }
     puts $stream [format "link %s %.1f %.1f" $link {*}$slacks]
+    if {[llength $::core_outside] == 4} {
+      set inner [link_register $ports]
+      lassign [unshared_clock $inner $reference] branch own theirs
+      puts $stream [format "unshared %s %s %s %.1f %.1f" $link [get_full_name $inner] $branch $own $theirs]
+    }
   }
 }
 close $stream
