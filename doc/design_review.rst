@@ -5,8 +5,10 @@ Before design work, concrete cases were worked through the plan to break it,
 and the table lists each fault found with its failing case, the fix made to
 the plan and the test or run that covers it. A second review of the plan after
 RTL freeze added R12 to R14, a review of the compact outline of release
-1.1 added R15 to R28, the fix release 1.1.1 added R29 to R36, and a review of
-the SRAM clock gates and the balance pads of release 1.2 added R37 to R43.
+1.1 added R15 to R28, the fix release 1.1.1 added R29 to R36, a review of
+the SRAM clock gates and the balance pads of release 1.2 added R37 to R43,
+and a review of the port budgets, the pipe's clock gate copies and the
+timing ECO of release 1.2.1 added R44 to R52.
 
 .. list-table::
    :header-rows: 1
@@ -464,3 +466,89 @@ the SRAM clock gates and the balance pads of release 1.2 added R37 to R43.
        The walk skips a missing net.
      - The clock tree stage's log of the top (``4 blocks fed``).
 
+   * - R44
+     - The flow shifts an output's budget by one figure for setup and one for
+       hold, the pipe's early latency at SS and its late latency at FF. At
+       FF the setup shift, and at SS the hold shift, are then taken from the
+       other corner, and a scene that is neither slow nor fast found no
+       latency at all.
+     - moderate
+     - The plan states which checks the flow reads too easily (Flat timing
+       and the flow). A scene other than slow, fast or typical takes the
+       slow figures.
+     - Flat timing on sign-off's extraction in all twelve mode and corner
+       runs (run record 017).
+   * - R45
+     - The timing ECO's hold margins of 8 ps, and 10 ps on the link inputs,
+       were set from a comparison of the flow's figures with flat timing on
+       the flow's own extraction, not sign-off's.
+     - moderate
+     - The margins stand on sign-off's extraction: in the recorded build
+       the flow read the grid inputs' hold at FF at 9.1 ps and flat timing
+       at 7.2 ps, the particle inputs' at 14.8 and 11.3 ps, and the
+       configuration says so.
+     - Flat timing and ``make port-window`` on sign-off's extraction (run
+       record 017).
+   * - R46
+     - The ECO moved a clock gate's buffer and branches to the middle of a
+       7.5 um channel row and routed the clock twice. The gate's far branch
+       then read 61.7 ps of clock slew at SS, over the 50 ps limit.
+     - serious
+     - The ECO routes its changes once, after all moves, and the top repeats
+       its clock hops at 65 um (plan, Clock drivers).
+     - The clock slew row of the target check: 46.7 ps at worst (runs 40
+       and 41, run record 017).
+   * - R47
+     - Only a whole sign-off shows whether the flow's port figures hold:
+       the changes rested on the flow's extraction and on partial sign-off
+       runs.
+     - moderate
+     - The recorded sign-off and the release run from a fresh clone, with
+       flat timing on sign-off's extraction as one of their steps.
+     - Runs 40 and 41 (run record 017).
+   * - R48
+     - The flow's input reference is a top register near the flat mean, so
+       its own arrival is off the mean by up to several ps, and a register
+       whose clock the ECO has just moved can serve.
+     - moderate
+     - The input delays carry the remainder, early and late, registers
+       behind moved clock buffers are passed over where another lies within
+       2 ps, and the constraints stop when the nearest register lies more
+       than 10 ps off.
+     - Flat timing on sign-off's extraction (run record 017).
+   * - R49
+     - An output's reference pipe was taken as the first found, whose clock
+       pin may share more of the trunk with the output's register than
+       flat timing's reference does.
+     - minor
+     - The output counts from the pipe that shares the least of the clock
+       path with the port's register, and of those the one with the earliest
+       clock pin.
+     - Flat timing on sign-off's extraction (run record 017).
+   * - R50
+     - Copies of a clock gate each take the gate's cell, sized for the whole
+       gate's load, so a copy with a third of the load draws more clock
+       power than needed.
+     - minor
+     - None. The pipe's power falls with the copies: 29.50 mW against
+       29.88 mW at release 1.2, its clock class 3.40 against 3.72 mW.
+     - Sign-off's power check of the pipe (run record 017).
+   * - R51
+     - The project's own equivalence run on the routed pipe ends
+       inconclusive; the continuous integration proves the placed netlist
+       only.
+     - moderate
+     - None in the flow. Sign-off's equivalence, RTL and gate-level checks
+       pass on the routed pipe, and the weakness is listed in the README.
+     - Sign-off's equiv, rtl and gatesim checks of the pipe (run record
+       017).
+   * - R52
+     - In the functional modes the pipe's scan outputs leave 75 ps of their
+       half cycle for the top's route to the block's scan ports, where flat
+       timing had read 73 ps on one layout: a margin of 2 ps against a
+       route that another top layout can lengthen.
+     - minor
+     - The plan gives the budget's reason. Flat timing reads the scan
+       outputs with the top's real route in every release run.
+     - Flat timing's scan outputs on sign-off's extraction: +18.6 ps at SS
+       aged (runs 40 and 41, run record 017).

@@ -302,7 +302,7 @@ The block's power comes from sign-off's power check on the final netlists
 with extracted parasitics at TT (0.7 V, 25 C), with the activity of the
 testbench's sustained workload: 17,826 ns at 1.1 GHz (19,589 cycles) with
 1,152 particles, in which the grid link is valid in 91% of the cycles of its
-steady part. The figures are of runs 36 and 37 (``runs/016_power.rst``).
+steady part. The figures are of runs 40 and 41 (``runs/017_flat_ports.rst``).
 Each SRAM counts at its Liberty power plus the
 specification's 4 mW, the figure the drop analysis also takes. Every figure
 through an SRAM is an estimate, since the SRAM's views are typical only. A
@@ -317,30 +317,30 @@ the four pipes.
      - pipe
      - top's own logic
      - block
-     - release 1.1.1 block
+     - release 1.2 block
    * - power at TT on the workload
-     - 29.88
-     - 23.08
+     - 29.50
+     - 22.96
+     - 204.94
      - 206.62
-     - 269.26
    * - of which the SRAMs' 4 mW each
      - 12.0
      -
      - 112.0
      - 112.0
    * - leakage at SS, 100 C, fresh
-     - 1.42
-     - 3.18
+     - 1.39
+     - 3.04
+     - 8.60
      - 8.85
-     - 8.78
    * - leakage at FF, 0 C, fresh
      - 0.48
-     - 2.16
-     - 4.07
+     - 2.15
+     - 4.06
      - 4.07
 
-The energy is 3,197 pJ a particle for the whole block (release 1.1.1:
-4,166.5 pJ). The leakage figures are the project's own, from timer sessions
+The energy is 3,171 pJ a particle for the whole block (release 1.2:
+3,197 pJ, release 1.1.1: 4,166.5 pJ). The leakage figures are the project's own, from timer sessions
 on sign-off's netlists and extraction (``make leakage``); the SRAM's view is
 at 25 C, so its 0.129 mW each is the same estimate at every corner. Each
 SRAM is clocked through a clock gate enabled by its chip enable, so its power
@@ -362,6 +362,13 @@ resets directly. *Starling-FIE interface* gives 25 chains today. Chains 0 to
 ``5 + 5*q + c`` is chain ``c`` of ``u_pipe<q>``. Each chain holds at most about
 1,500 flops and loads in 15 us at 100 MHz. The count is fixed at the first
 synthesis and can change until then.
+
+In the functional modes a pipe's scan output runs through the top's route to
+the block's ``scan_out`` port with no register between. The block's
+``scan_out`` ports of ``core_clk`` chains keep half the period outside, and
+each pipe leaves 75 ps of its own half for the top's route, where flat timing
+read 73 ps on one layout. Flat timing reads the scan outputs at +18.6 ps of
+setup at SS aged (runs 40 and 41).
 
 Reset and configuration
 -----------------------
@@ -398,14 +405,20 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
-pipe first and then the top with the pipe's views (runs 36 and 37 in
-``runs/``). The grid link's inputs meet hold at FF aged by 6.7 ps and setup
-at SS aged by 23.7 ps on sign-off's netlist and extraction, so keep your
-side's minimum delay on ``grid_*`` at or above zero. Flat timing of the top
-with each pipe's netlist and parasitics, which counts the port budgets from a
-pipe's register, reads setup at SS aged 8.7 ps short at ``grid_ready`` and
-up to 4.3 ps short at two scan outputs, and hold at FF aged 0.3 ps at the
-grid inputs (``runs/016_power.rst``, Flat timing of the ports). The pipe's
+pipe first and then the top with the pipe's views (runs 40 and 41 in
+``runs/``). Flat timing of the top with each pipe's netlist and parasitics
+on sign-off's extraction, which counts the port budgets from the mean clock
+arrival over every register of the block and from the pipe register nearest
+it, meets setup and hold in all twelve mode and corner runs: +14.6 ps of
+setup at SS aged (``grid_ready``, from ``core_rst_n``) and +7.2 ps of hold
+at FF aged (the grid inputs) at worst (``runs/017_flat_ports.rst``). The
+grid link's inputs meet setup at SS aged by 26.1 ps and hold at FF aged by
+10.7 ps on sign-off's netlist and extraction with the top alone, so keep
+your side's minimum delay on ``grid_*`` at or above zero. The top alone
+counts the budgets from one of its own registers, which shares more of the
+clock trunk with the force link's registers; its force outputs' setup reads
+36 ps above flat timing's for that reason, and the flat figures are the ones
+to time the block by. The pipe's
 views (LEF and Liberty for SS, TT and FF, each fresh and aged) come from
 the routed pipe. The SRAMs are abstract models. Their timing view is typical
 only, so timing through them is an estimate, and the block's GDS contains no

@@ -539,7 +539,7 @@ stage is a loaded SLVT buffer or gate of about 30 to 37 ps at SS aged, so
 the path is eight stages long:
 
 ============================================  ============
-stage (latest register, SS aged, late)        ps
+stage (a register's clock path, SS aged)      ps
 ============================================  ============
 pin and port buffer                           30
 trunk node, repeater and two levels           133
@@ -548,12 +548,14 @@ leaf driver and leaf buffer                   61
 total                                         261
 ============================================  ============
 
-The pipe's final mean is 261.7 ps (six-thread build, final report). A gate
+The pipe's mean is 261.7 ps in the final report of the recorded build and
+262.7 ps at SS aged on sign-off's extraction, and its latest register
+276.4 ps (run 40): the balance pads every branch up to the latest, a copy of
+the weight generator's cube gate at 273.7 ps at the clock tree stage. A gate
 whose registers spread over the pipe adds a gate buffer, two branch levels
 and a repeater, four stages or about 120 ps, to its branch, and the balance
 pads every other branch to the latest one. That set the mean of release 1.2
-at 318.3 ps. With gate copies no branch needs more than the eight stages,
-and the latest branch is a small gate with no pads.
+at 318.3 ps. With gate copies no branch needs more than the eight stages.
 
 Power
 ~~~~~

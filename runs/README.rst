@@ -390,6 +390,46 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 85
      - 0
      - 5,029
+   * - 40
+     - fie_pipe
+     - 890d8aa
+     - sign-off, PASS (record, release 1.2.1)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 41
+     - starling_fie
+     - 890d8aa
+     - sign-off, PASS (record, release 1.2.1)
+     - +12.3
+     - 0
+     - +11.0
+     - 68
+     - 0
+     - 4,986
+   * - 42
+     - fie_pipe
+     - 958cf6c
+     - rebuilt, sign-off's parasitics and power only (release 1.2 measured again)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - 43
+     - starling_fie
+     - 958cf6c
+     - rebuilt, sign-off's parasitics and power only (release 1.2 measured again)
+     - n/a
+     - n/a
+     - n/a
+     - 85
+     - n/a
+     - n/a
 
 Records
 -------
@@ -428,3 +468,7 @@ Records
   the SRAMs' clock gates, the delay-cell pads that were dropped, the closure
   of both levels, flat timing of the ports that stays open, the recorded
   sign-off and the release from a fresh clone.
+- ``017_flat_ports.rst``: release 1.2.1, with the flow's port budgets on
+  flat timing's reference and their agreement with sign-off, the pipe's
+  shorter clock tree, the port paths, release 1.2 measured again and the
+  recorded sign-off.

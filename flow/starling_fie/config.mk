@@ -99,8 +99,9 @@ export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
 export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 
 # Timing ECO: hold to 8 ps, and on the link inputs to 10 ps, since the flow
-# read the particle inputs' hold 1.7 ps above flat timing on sign-off's
-# extraction (10.6 ps against 8.9 ps)
+# reads the link inputs' hold above flat timing on sign-off's extraction
+# (run 41: grid inputs 9.1 against 7.2 ps, particle inputs 14.8 against
+# 11.3 ps at FF aged)
 export FIE_ECO_HOLD_MARGIN = 8
 export FIE_ECO_PORT_HOLD_MARGIN = 10
 
