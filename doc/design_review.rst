@@ -7,8 +7,9 @@ the plan and the test or run that covers it. A second review of the plan after
 RTL freeze added R12 to R14, a review of the compact outline of release
 1.1 added R15 to R28, the fix release 1.1.1 added R29 to R36, a review of
 the SRAM clock gates and the balance pads of release 1.2 added R37 to R43,
-and a review of the port budgets, the pipe's clock gate copies and the
-timing ECO of release 1.2.1 added R44 to R52.
+a review of the port budgets, the pipe's clock gate copies and the timing
+ECO of release 1.2.1 added R44 to R52, and a review of the ECO's clock cell
+moves and the flat reference's bound added R53 to R61.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +496,8 @@ timing ECO of release 1.2.1 added R44 to R52.
        then read 61.7 ps of clock slew at SS, over the 50 ps limit.
      - serious
      - The ECO routes its changes once, after all moves, and the top repeats
-       its clock hops at 65 um (plan, Clock drivers).
+       its clock hops at 65 um (plan, Clock drivers). Both changes came in
+       together, so which of them cured the slew was not isolated (R57).
      - The clock slew row of the target check: 46.7 ps at worst (runs 40
        and 41, run record 017).
    * - R47
@@ -552,3 +554,86 @@ timing ECO of release 1.2.1 added R44 to R52.
        outputs with the top's real route in every release run.
      - Flat timing's scan outputs on sign-off's extraction: +18.6 ps at SS
        aged (runs 40 and 41, run record 017).
+   * - R53
+     - The ECO's row-end rule swaps each listed clock cell with the cells at
+       its aim, but its list of placed cells is never updated. Two clock
+       cells aimed at the middle of one short row push each other back:
+       in the 6.43 um row between ``g_sram[1]`` and ``g_sram[2]``,
+       ``clock_trunk_3_1`` ends 0.22 um from the SRAM's end, and it is
+       sign-off's worst VSS point (0.688%). All 8 short rows with two
+       listed clock drivers leave one off the middle, and 40 listed drivers
+       stand within 1.5 um of a row end beside a macro.
+     - serious
+     - None in release 1.2.1, whose drop meets the 1% a rail (0.727% VDD,
+       0.688% VSS). The rule must mark each aim as taken and never push a
+       clock driver toward a row end; listed in the README.
+     - Sign-off's ir check of run 41, which shows the spot but not the
+       rule's result.
+   * - R54
+     - A moved clock cell's nets are all held to the trunk layers, a leaf
+       buffer's register net too. 103 of the 113 leaf buffers near macro row
+       ends route more than 80% of their register net on M6 and M7, against
+       2% for the other leaf nets, which adds a via stack at each register
+       pin and M6 demand in the store's strips.
+     - moderate
+     - None in release 1.2.1, whose global route overflow is 68 against 85.
+       Only the nets that the clock tree stage held to the trunk layers
+       should be held again; listed in the README.
+     - The top's global route overflow (run 41). No check reads the leaf
+       nets' layers.
+   * - R55
+     - The rule takes cells by master, not by role. ``BUFx4`` is also the
+       leaf buffer and the macro clock buffer (732 of 1,072 ``BUFx4`` clock
+       drivers are pads), and the pipes' feed buffers (``BUFx12f``) are not
+       listed: ``clock_block_u_pipe0`` stands 0.49 um from ``u_pipe0``'s row
+       end and is sign-off's worst VDD point (0.727%).
+     - moderate
+     - None in release 1.2.1, which meets the drop limit. Selecting by the
+       clock tree's names, the pipes' feed buffers included, is listed in
+       the README.
+     - Sign-off's ir check of run 41.
+   * - R56
+     - The configuration's reason for listing the pads and gates, a gate's
+       pads at a channel row end reading 1.08% on VSS, stood in no record.
+     - moderate
+     - Run record 017 gives the trial that showed it.
+     - Run record 017, The ECO's clock cells.
+   * - R57
+     - R46 credits the single route for the cured clock slew, but the 65 um
+       hops came in with it.
+     - minor
+     - R46 says that the cause was not isolated.
+     - The clock slew row of runs 40 and 41 (46.7 ps).
+   * - R58
+     - Nothing keeps the row-end rule off the SRAMs' clock gates, which
+       must stand beside the macro's clock pin. In this floorplan all 16
+       store gates stand 8 to 208 um from a row end and were not moved.
+     - minor
+     - None, since no such gate moves here; listed in the README.
+     - Sign-off's setup on the store's read paths (run 41).
+   * - R59
+     - With 584 moved cells in the input reference's avoid list, trunk
+       buffers that every top register shares among them, no register is
+       free of them, and the rule falls back to the fewest moved cells
+       (15 for ``u_dispatch.u_link.edge_data_q[17]``).
+     - moderate
+     - None in release 1.2.1. The count should stop where the candidates'
+       clock paths part, and the log should print it; listed in the README.
+     - Flat timing on sign-off's extraction (runs 40 and 41), which shows
+       only the net effect: the flow reads the link inputs' hold 1.9 and
+       3.5 ps above flat timing.
+   * - R60
+     - The 10 ps bound on the flat reference tests the chosen register, up
+       to 2 ps farther than the nearest, over terms that the input shifts
+       already cancel, and its value is derived nowhere. The recorded
+       offsets are 0.4 to 1.4 ps.
+     - minor
+     - None in release 1.2.1; listed in the README.
+     - None.
+   * - R61
+     - The ECO repairs timing on the wires from before its 584 moves, with
+       estimates for the moved nets, and routes them only at the end.
+     - minor
+     - None needed: the ECO's estimate (setup +12.2 ps, hold +11.3 ps)
+       matches sign-off's (+12.3 and +11.0 ps).
+     - The ECO log and sign-off of run 41.

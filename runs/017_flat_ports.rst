@@ -257,6 +257,23 @@ holds the link inputs to 10 ps on the flat reference. Flat hold at FF aged
 reads +7.2 ps (1.2: +0.3 ps), and the window between setup at SS and hold at
 FF widens to 36.8 ps (1.2: 30.5 ps).
 
+The ECO's clock cells
+---------------------
+
+Since release 1.2 the ECO moves the tree's ``BUFx24`` cells at least 3 um
+from a row's end beside a macro, or to the middle of a shorter row, because
+a rail's end beside a macro is fed from one side only. A trial of this
+release's ECO on an uncommitted state, with ``BUFx24`` alone on the list,
+read 1.079% of static drop on VSS in a partial sign-off run (parasitics,
+slack, clocks, electrical, power and drop), at a gate's balance pads at the
+end of a channel row beside a pipe. Commit 890d8aa puts the balance pads'
+``BUFx4`` and the gates on the list and moves every listed cell that drives
+a clock net, 584 in the recorded build, and run 41 reads 0.727% on VDD and
+0.688% on VSS. A review of the rule found that it does not clear every row
+end: two cells aimed at one short row's middle push each other back, and
+the pipes' feed buffers are not listed, so both of sign-off's worst points
+are cells beside a macro (review findings R53 to R55).
+
 Sign-off
 --------
 
@@ -492,3 +509,7 @@ Not done
   0.1 ps.
 - The recorded run's lock check stood not applicable (above); the release
   run compares the lock.
+- The ECO's row-end rule leaves some clock cells at row ends beside macros
+  and holds moved leaf nets to the trunk layers (review findings R53 to
+  R55, R58 to R60). The drop and the overflow meet their limits, and the
+  rule was not changed in this release.
