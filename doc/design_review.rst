@@ -507,7 +507,7 @@ moves and the flat reference's bound added R53 to R61.
      - moderate
      - The recorded sign-off and the release run from a fresh clone, with
        flat timing on sign-off's extraction as one of their steps.
-     - Runs 40 and 41 (run record 017).
+     - Runs 40, 41, 44 and 45 (run record 017).
    * - R48
      - The flow's input reference is a top register near the flat mean, so
        its own arrival is off the mean by up to several ps, and a register

@@ -405,8 +405,8 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
-pipe first and then the top with the pipe's views (runs 40 and 41 in
-``runs/``). Flat timing of the top with each pipe's netlist and parasitics
+pipe first and then the top with the pipe's views (the record, runs 40 and
+41, and the release run of commit 7261be4, runs 44 and 45, in ``runs/``). Flat timing of the top with each pipe's netlist and parasitics
 on sign-off's extraction, which counts the port budgets from the mean clock
 arrival over every register of the block and from the pipe register nearest
 it, meets setup and hold in all twelve mode and corner runs: +14.6 ps of

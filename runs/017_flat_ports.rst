@@ -1,4 +1,4 @@
-Runs 40 to 43: release 1.2.1, flat timing of the ports
+Runs 40 to 45: release 1.2.1, flat timing of the ports
 =======================================================
 
 Release 1.2 (commit 958cf6c, runs 36 to 39) left flat timing of the ports
@@ -10,8 +10,9 @@ pipe's clock tree had grown by 25 ps with the slot parameter gates, and flat
 timing's reference, a pipe register, shares only the way to the clock root
 with the top's link registers. This record covers release 1.2.1, which closes
 flat timing at those causes on release 1.2's outline, locked limits,
-testbench and data: the recorded sign-off (runs 40 and 41) and the figures
-of release 1.2 measured again by the same scripts (runs 42 and 43).
+testbench and data: the recorded sign-off (runs 40 and 41), the figures of
+release 1.2 measured again by the same scripts (runs 42 and 43) and the
+release from a fresh clone (runs 44 and 45).
 
 Release 1.2 measured again
 --------------------------
@@ -292,6 +293,25 @@ machine for most of it:
    check_targets: 15 passed, 0 failed
    port window: 36.8 ps
    15 passed, 0 failed
+
+The release run started from a fresh clone of commit 7261be4 with an empty
+build folder, beside the specification's lock. ``make signoff`` with the
+release bars passed 15 of its 15 steps in 114 minutes, the continuous
+integration's checks sharing the machine for the first half hour:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS starling_fie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
+   port window: 36.8 ps
+   15 passed, 0 failed
+
+Both levels' routed DEFs are byte for byte those of the record, and flat
+timing, the clock slew row and the target check gave the record's figures.
+``make handoff`` from the same clone then wrote every hand-off view, the
+timing summaries with no VIOLATED row, the clock wire reports and the power
+summary.
 
 Flat timing on sign-off's extraction, all twelve mode and corner runs, setup
 and hold WNS in ps:

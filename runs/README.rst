@@ -410,6 +410,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 68
      - 0
      - 4,986
+   * - 44
+     - fie_pipe
+     - 7261be4
+     - sign-off, PASS (release 1.2.1)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 45
+     - starling_fie
+     - 7261be4
+     - sign-off, PASS (release 1.2.1)
+     - +12.3
+     - 0
+     - +11.0
+     - 68
+     - 0
+     - 4,986
    * - 42
      - fie_pipe
      - 958cf6c
@@ -470,5 +490,5 @@ Records
   sign-off and the release from a fresh clone.
 - ``017_flat_ports.rst``: release 1.2.1, with the flow's port budgets on
   flat timing's reference and their agreement with sign-off, the pipe's
-  shorter clock tree, the port paths, release 1.2 measured again and the
-  recorded sign-off.
+  shorter clock tree, the port paths, release 1.2 measured again, the
+  recorded sign-off and the release from a fresh clone.
