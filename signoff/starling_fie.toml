@@ -67,7 +67,7 @@ reason = "the status copy holds still while the snapshot pull runs, and the fabr
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_core_reset_gate.u_icg*", "u_fabric_reset_gate.u_icg*", "u_pipe*.core_rst_n"]
+to = ["u_core_reset_gate.u_icg*", "u_fabric_reset_gate.u_icg*", "u_fabric_core_reset_gate.u_icg*", "u_pipe*.core_rst_n"]
 modes = ["func_aged", "func_fresh"]
 reason = "each reset synchronizer asserts its output with the raw reset so that the ready outputs drop at once; the reset clock gates and the pipes' edge registers sample that fall and hold it for many cycles, so a metastable first sample settles long before the synchronous release"
 
@@ -75,7 +75,7 @@ reason = "each reset synchronizer asserts its output with the raw reset so that 
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func_aged", "func_fresh"]
-reason = "each raw reset otherwise reaches only the asynchronous clears of its own domain's synchronizers"
+reason = "each raw reset otherwise reaches only the asynchronous clears of synchronizers: those of its own domain, and core_rst_n also the one in fabric_clk that tells the status snapshot of a core reset"
 
 # Raw resets in shift, where test_mode bypasses the synchronizers
 [[crossing]]

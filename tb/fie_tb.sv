@@ -214,6 +214,7 @@ module fie_tb;
   bit data_busy;
   int data_cycles;
   int reset_waits;
+  bit error_started;
   bit bus_live;
   longint address_reset_cycle;
   bit ahb_taken;
@@ -569,10 +570,16 @@ module fie_tb;
     if (fabric_rst_n === 1'b0) begin
       if (ahb_hreadyout !== 1'b0 && $realtime > 3.0 * fabric_period_ns)
         fail($sformatf("fabric reset asserted: ahb_hreadyout %b, must be low", ahb_hreadyout));
+      // An ERROR response never starts while the reset holds the transfer
+      if (data_busy && data_phase.sel && ahb_hresp === 1'b1 && !error_started && $realtime > 3.0 * fabric_period_ns)
+        fail($sformatf("fabric reset asserted: first ERROR cycle to the transfer to %h, which must get both cycles after the reset",
+                       data_phase.addr));
+      error_started = ahb_hresp === 1'b1;
       if (data_busy)
         reset_waits++;
       return;
     end
+    error_started = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
     if (!fabric_up) begin
       if (ahb_hreadyout === 1'b1)
         fabric_up = 1'b1;
@@ -614,6 +621,7 @@ module fie_tb;
     data_busy = 1'b0;
     data_cycles = 0;
     reset_waits = 0;
+    error_started = 1'b0;
     bus_live = 1'b0;
     address_reset_cycle = -1;
     ahb_taken = 1'b0;
@@ -1279,12 +1287,13 @@ module fie_tb;
 
     // Address phases that the bus takes while the slave alone is in reset: another slave's transfer
     // ends during the reset, and the next transfer, to this slave, waits until the reset has ended
-    for (int kind = 0; kind < 3; kind++) begin
+    // The last kind takes the address phase at the first edge of the reset.
+    for (int kind = 0; kind < 4; kind++) begin
       int other_tag;
       int tag;
       wait_lists_sent();
       ahb_write(REG_SCALE_Y, 32'h0000_0777);
-      other_tag = ahb_push(1'b0, REG_SCALE_Z, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h0000_5A5A, 1'b0, 1'b0, '0, '0, 2);
+      other_tag = ahb_push(1'b0, REG_SCALE_Z, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h0000_5A5A, 1'b0, 1'b0, '0, '0, kind == 3 ? 0 : 2);
       case (kind)
         0: tag = ahb_push(1'b1, REG_COMMIT, HTRANS_NONSEQ, 1'b1, 3'd2, 32'h1, 1'b0, 1'b0, '0, '0, 0);
         1: tag = ahb_push(1'b1, REG_SCALE_Y, HTRANS_NONSEQ, 1'b0, 3'd2, '0, 1'b0, 1'b1, 32'h0000_1000, '1, 0);
@@ -1396,9 +1405,10 @@ module fie_tb;
     fabric_cycles(64);
     expect_errors();
 
-    // Only the core reset clears them
+    // Only the core reset clears them, so the first reads after a fabric reset give them too
     fabric_reset(4);
     expect_bus_after_reset();
+    expect_errors();
     fabric_cycles(64);
     expect_errors();
     core_reset(8);

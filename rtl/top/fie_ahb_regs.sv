@@ -12,7 +12,7 @@ module fie_ahb_regs (
   input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
   output logic        hreadyout_reg,
-  output logic        ahb_hresp,
+  output logic        hresp_reg,
   output logic [31:0] ahb_hrdata,
 
   output logic [51:0] committed_config,
@@ -122,7 +122,7 @@ module fie_ahb_regs (
   assign read_fire = phase_valid_q && !phase_write_q && !phase_bad_q && hreadyout_q;
 
   assign hreadyout_reg = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  assign hresp_reg = hresp_q;
 
   // Software copy
   fie_clock_gate u_software_gate (

@@ -5,6 +5,7 @@ module fie_cfg_cdc (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
   input  logic        fabric_clear_n,
+  input  logic        fabric_core_rst_n,
   input  logic [51:0] committed_config,
   input  logic        pull_request,
   output logic        transfer_busy,
@@ -49,6 +50,7 @@ module fie_cfg_cdc (
   logic        snapshot_ack_q;
   logic [45:0] status_q;
   logic        status_load;
+  logic        snapshot_clear;
 
   logic        need_clk;
   logic        config_capture_clk;
@@ -191,15 +193,19 @@ module fie_cfg_cdc (
     snapshot_capture_q <= status_q;
   end
 
+  // Clear the snapshot only while both resets are asserted, as at power-up, so that a reset of
+  // either domain alone keeps the last snapshot until a new one arrives
+  assign snapshot_clear = !fabric_rst_n && !fabric_core_rst_n;
+
   fie_clock_gate u_snapshot_gate (
     .clk         (fabric_clk),
-    .enable      (snapshot_accept || !fabric_rst_n),
+    .enable      (snapshot_accept || snapshot_clear),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!fabric_rst_n) begin
+    if (snapshot_clear) begin
       snapshot_q <= 46'd0;
     end else begin
       snapshot_q <= snapshot_capture_q;

@@ -47,6 +47,9 @@ module starling_fie
   logic fabric_rst_q;
   logic core_reset_clk;
   logic fabric_reset_clk;
+  logic fabric_core_rst_sync_n;
+  logic fabric_core_rst_q;
+  logic fabric_core_reset_clk;
 
   // Grid path
   logic              grid_ready_reg;
@@ -88,6 +91,7 @@ module starling_fie
   logic              part_ready_reg;
   logic              force_valid_reg;
   logic              hreadyout_reg;
+  logic              hresp_reg;
   logic [51:0]       core_config;
   logic              core_config_valid;
   logic [51:0]       committed_config;
@@ -142,11 +146,32 @@ module starling_fie
     fabric_rst_q <= fabric_rst_sync_n;
   end
 
-  // Drop every ready and force_valid as soon as a reset is asserted
+  // The core reset as the fabric domain sees it, for the status snapshot alone
+  fie_reset_sync u_fabric_core_reset_sync (
+    .clk        (fabric_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (fabric_core_rst_sync_n)
+  );
+
+  fie_clock_gate u_fabric_core_reset_gate (
+    .clk         (fabric_clk),
+    .enable      (!fabric_core_rst_q || !fabric_core_rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (fabric_core_reset_clk)
+  );
+
+  always_ff @(posedge fabric_core_reset_clk) begin
+    fabric_core_rst_q <= fabric_core_rst_sync_n;
+  end
+
+  // Drop every ready, force_valid and the ERROR response as soon as a reset is asserted, so that
+  // no response starts at the first edge of a reset, before the registered reset takes hold
   assign grid_ready = grid_ready_reg && core_rst_sync_n;
   assign part_ready = part_ready_reg && core_rst_sync_n;
   assign force_valid = force_valid_reg && core_rst_sync_n;
   assign ahb_hreadyout = hreadyout_reg && fabric_rst_sync_n;
+  assign ahb_hresp = hresp_reg && fabric_rst_sync_n;
 
   // Grid receiver, store and crossbar
   fie_grid_rx u_grid_rx (
@@ -362,7 +387,7 @@ module starling_fie
     .ahb_hwdata       (ahb_hwdata),
     .ahb_hready       (ahb_hready),
     .hreadyout_reg    (hreadyout_reg),
-    .ahb_hresp        (ahb_hresp),
+    .hresp_reg        (hresp_reg),
     .ahb_hrdata       (ahb_hrdata),
     .committed_config (committed_config),
     .pull_request     (pull_request),
@@ -377,6 +402,7 @@ module starling_fie
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_rst_q),
     .fabric_clear_n   (fabric_rst_sync_n),
+    .fabric_core_rst_n (fabric_core_rst_q),
     .committed_config (committed_config),
     .pull_request     (pull_request),
     .transfer_busy    (transfer_busy),
