@@ -150,16 +150,18 @@ if {$fie_shift} {
   # registers and clock gates within one shift cycle. This bound replaces the one-core-cycle crossing
   # bound below, which is meant for data between the running clocks.
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk] $core_period
+  set fie_scan_en_fabric_hold 1
 } elseif {$fie_mode eq "flow"} {
   core_input_delay $core_rest [get_ports scan_en]
-  # scan_en is static while the fabric clock runs at speed, and the shift modes time it into the
-  # fabric domain at 10 ns. The one-cycle crossing bound of core_clk into fabric_clk would otherwise
-  # count the tree's latency against a test pin.
-  set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
   # scan_en is held at 0 in the functional modes and changes at the 10 ns shift period in the shift
-  # modes, so no mode asks its setup within a core cycle. Keep its hold check for the repair, and
-  # drop its setup, whose 455 ps budget into the pipes and the clock gates no repair can meet.
+  # modes, so no mode asks its setup within a core cycle. Keep its hold checks for the repair, those
+  # at the fabric_clk registers and clock gates included, and drop its setup, whose 455 ps budget
+  # into the pipes and the clock gates no repair can meet, and the crossing bound of core_clk into
+  # fabric_clk, which would count the tree's latency against a test pin.
   set_false_path -setup -from [get_ports scan_en]
+  set fie_scan_en_fabric_hold 1
+} else {
+  set fie_scan_en_fabric_hold 0
 }
 
 # Scan inputs of the pipes outside shift
@@ -205,6 +207,15 @@ set_false_path -from $core_release -to [get_ports {grid_ready part_ready force_v
 # fabric_clk interfaces
 set fabric_outside [at_mean_arrival fabric_clk]
 set fabric_rest [expr {$fie_shift ? 5000.0 : 0.5 * $fabric_period}]
+
+# scan_en's hold at the fabric_clk registers and clock gates
+# In shift both clocks come from the tester at 10 ns, so scan_en is not asynchronous to fabric_clk
+# there, and the core-to-fabric hold false path of the crossings below would drop its hold at the
+# fabric_clk registers and clock gates. A minimum input delay of 0 against fabric_clk times that hold,
+# in the flow too, so that its repair sees it. It has no maximum, so setup keeps the bounds above.
+if {$fie_scan_en_fabric_hold} {
+  set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # AHB-Lite slave, south edge
 set ahb_budget [expr {$fie_shift ? 5000.0 : 1000.0}]
