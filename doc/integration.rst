@@ -355,7 +355,9 @@ Scan and test
 In functional operation ``scan_en`` and ``test_mode`` must be low. In scan
 shift, ``scan_en`` has the scan pins' budget of 5 ns outside the block against
 ``core_clk``, and must also settle within one 10 ns shift cycle at the
-``fabric_clk`` registers. The shift modes' SDC times it so.
+``fabric_clk`` registers and must not change before the ``fabric_clk`` edge
+(a minimum delay of 0 against its mean clock arrival) for their hold. The
+shift modes' SDC times it so.
 ``test_mode`` high bypasses the reset synchronizers, so the tester drives the
 resets directly. *Starling-FIE interface* gives 25 chains today. Chains 0 to
 3 of the top are on ``core_clk`` and chain 4 on ``fabric_clk``, and chain
@@ -375,7 +377,8 @@ Reset and configuration
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is low, ``grid_ready``, ``part_ready`` and ``force_valid`` are
-low, and while ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low. A source
+low, and while ``fabric_rst_n`` is low, ``ahb_hreadyout`` and ``ahb_hresp`` are
+low. A source
 that offers a transfer during reset waits, and the first cycle after reset in
 which a ready is high is a normal transfer.
 

@@ -318,8 +318,8 @@ AHB-Lite slave
 
 The slave decodes 12 address bits, takes only 32-bit transfers, and inserts
 no wait state on an OKAY response except to a transfer that the fabric reset
-holds (see `Resets`_). ``ahb_hreadyout`` is low while the fabric domain is in
-reset.
+holds (see `Resets`_). ``ahb_hreadyout`` and ``ahb_hresp`` are low while the
+fabric domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +419,8 @@ list. Bricks and lists pair only by their order after the reset, and the
 block cannot tell a resumed brick from a new one, so a sender that resumed
 in mid-brick would pair every later brick with the wrong list.
 
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low. The bus can still
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` and ``ahb_hresp`` are low, from
+the moment it falls, so no ERROR cycle starts in the reset. The bus can still
 give the slave an address phase while ``ahb_hready`` is high, for example when
 a master outside the reset ends a transfer to another slave. Such a transfer,
 and one whose data phase is open when the reset falls, waits with
@@ -433,7 +434,9 @@ of ``fabric_clk`` or more during the first fabric reset, as an AHB-Lite
 interconnect's default slave gives while the masters are in reset.
 
 The fabric reset returns the software and committed copies to their reset
-values, and a pending commit is lost.
+values, and a pending commit is lost. Reads of ``STATUS`` and the counters
+after it give the last snapshot until a new one arrives. The snapshot reads
+zero only after both resets have been low together, as at power-up.
 The core keeps its copy and goes on working. A pull in progress when the
 fabric reset falls is completed after it ends and gives the reset values;
 otherwise the core does not pull again until the next commit.

@@ -56,14 +56,18 @@ and the top's units use a second register of the same kind. All other
 registers have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
-Two rules make a reset safe. The ready outputs of a domain are
-gated in their output stage by the asynchronously asserted reset, so no port
-accepts a transfer from the moment its reset falls. This gate is counted in
-the port budget. While a reset is asserted, the enable of each clock gate is
+Two rules make a reset safe. The ready outputs of a domain, and
+``ahb_hresp``, are gated in their output stage by the asynchronously asserted
+reset, so no port accepts a transfer and no response starts from the moment
+its reset falls, before the registered reset takes hold. This gate is counted
+in the port budget. While a reset is asserted, the enable of each clock gate is
 forced on, so no register bank misses the reset behind a closed gate. The
 AHB-Lite slave's data phase registers have no reset. The bus can take an
 address phase to the slave during a fabric reset, so these registers keep
-the transfer until the reset ends and it completes.
+the transfer until the reset ends and it completes. The status snapshot is
+cleared only while both resets are asserted, so that a reset of either domain
+alone keeps it: a third ``fie_reset_sync`` brings ``core_rst_n`` into the
+fabric domain for it.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``fie_sram_256x64``, ``fie_clock_gate`` and ``fie_sync``.
@@ -356,7 +360,9 @@ so all clocks run in shift. ``test_mode`` bypasses the reset synchronizers. No
 chain ends on the first stage of a synchronizer. The shift modes time
 ``scan_en`` as an input of ``core_clk`` with the scan pins' budget, because the
 tester changes it between shift and capture at the shift clock, and bound it
-to one shift cycle at the ``fabric_clk`` registers and clock gates. The
+to one shift cycle at the ``fabric_clk`` registers and clock gates. Both shift
+clocks come from the tester, so the shift modes also time its hold there, with
+a minimum input delay of 0 against ``fabric_clk``, and the flow repairs it. The
 functional modes hold it low.
 
 Sizes and margins
