@@ -256,8 +256,12 @@ it, so the source may see ``grid_ready`` low for any number of cycles.
      - the extra beats are accepted and dropped up to and including the beat
        with ``grid_last``; the long-brick counter counts one
 
-The store holds two bricks. A third brick is accepted when all four pipes have
-taken plane 10 of the oldest one.
+The store holds two bricks. The link takes up to four beats more, and the
+rest waits until all four pipes have taken plane 10 of the oldest brick.
+
+Either link can run two bricks ahead of the other, since the store holds two
+bricks and each pipe two lists, so a sender may send each brick and its list
+one after the other in either order.
 
 Particle link
 -------------
@@ -353,8 +357,10 @@ fabric domain is in reset.
    * - 0x014
      - ``STATUS``
      - RO
-     - ``[3:0]`` pipe q busy; ``[4]`` grid store holds a brick; ``[5]``
-       a force record is waiting at the force link
+     - ``[3:0]`` pipe q busy: it holds planes or records of a brick that it
+       has not finished. Every pipe takes the planes of every brick, even with
+       no record in its tile. ``[4]`` grid store holds a brick; ``[5]``
+       ``force_valid`` is high
    * - 0x018
      - ``GRID_ERRORS``
      - RO
@@ -367,8 +373,10 @@ fabric domain is in reset.
 Unused bits read as zero. The read fields of ``SCALE_*`` and ``GEOMETRY`` are
 the software copy. The error counters stop at 255, are cleared only by the core
 reset, and are seen over the bus a few cycles after they change (a snapshot
-crosses to the fabric domain continuously). ``STATUS`` comes with the same
-snapshot.
+crosses to the fabric domain continuously). A brick counts when the grid store
+takes its last beat, and a record when the dispatcher decides on it, which can
+be long after its link transfer while the store or the pipes are full.
+``STATUS`` comes with the same snapshot.
 
 Errors. A transfer with ``ahb_hsize`` other than 2, to an offset above 0x01C
 or not a multiple of 4, or a write to ``STATUS`` or an error counter, gets the
@@ -380,8 +388,9 @@ Writes and commits. Writes change only the software copy. A commit copies
 the software copy into the committed copy at once if no transfer to the core
 is in progress, else when that transfer ends, and ``COMMIT[0]`` reads high
 from the write of the commit until the core holds that committed copy. A
-write to a scale register while a commit is pending changes the software copy
-only, so it is taken by the next commit. Two commits while one is pending
+write while a commit waits for a transfer to end is taken by that commit. A
+write after the commit has been applied changes the software copy only and is
+taken by the next commit. Two commits while one is pending
 merge into one that takes the software copy as it is when the commit is
 applied.
 
@@ -427,7 +436,9 @@ and one whose data phase is open when the reset falls, waits with
 ``ahb_hreadyout`` low and completes after the reset as it would have without
 it. A write then changes the registers that the reset has cleared, a read
 returns their values after the reset, and a transfer that gets ERROR gets it
-after the reset. Because the slave keeps its data phase through the reset, it
+after the reset. A transfer whose first ERROR cycle came before the reset fell
+gets both ERROR cycles again after it. Because the slave keeps its data phase
+through the reset, it
 learns at power-up that no data phase is open only at a rising edge with
 ``ahb_hready`` high. ``ahb_hready`` must therefore be high at one rising edge
 of ``fabric_clk`` or more during the first fabric reset, as an AHB-Lite

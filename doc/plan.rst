@@ -240,7 +240,9 @@ that density the grid link does not limit the rate at any ``LANES`` (see
 `Lane work`_). The testbench's sustained workload streams at least eight bricks at the
 design density, spread evenly over the tiles and z-planes and at random
 positions in their cells. It reports ``cycles_per_particle`` and ``lanes``,
-and ``cycles_per_particle * lanes / 2`` must be at most 8.0.
+and ``cycles_per_particle * lanes / 2`` must be at most 8.0. It measures from
+the last force record of the first brick to that of the last brick, over the
+particles of the bricks after the first.
 
 The build uses one lane, where no lane waits for the reason above. On a copy
 of the package at two and three lanes (``make bench-lanes``), the workload
