@@ -44,6 +44,8 @@ export POST_TAPCELL_TCL = $(FIE_FLOW)/starling_fie/regions.tcl
 export FIE_PORT_REGIONS = grid_* north part_* west force_* east
 export FIE_PORT_DEPTH ?= 20
 export FIE_PORT_LEVELS ?= 2
+# and the gates on an input's way to a clock gate's enable, up to this many
+export FIE_PORT_GATE_LEVELS ?= 4
 
 # Clock the registers on the links' port paths near the mean arrival, the
 # grid link's capture registers 30 ps before it, and other capture registers

@@ -127,6 +127,51 @@ proc port_registers {bterm scan_prefix} {
   return $found
 }
 
+# Collect the gates on an input's way to the enable of a clock gate, within a
+# few levels. A gate is clocked well before the registers that the port
+# budget counts from (about 160 ps at SS on the force link's data gate), so
+# that way has the least time of all the input's paths. Left free, the gate
+# that joins force_ready into that enable was placed by the input queues,
+# 100 um south of the channel, and the enable missed setup by 47 ps at
+# sign-off.
+proc enable_gates {bterm scan_prefix} {
+  if {[$bterm getIoType] ne "INPUT"} {
+    return {}
+  }
+  set found {}
+  set pending [list [list [$bterm getNet] {}]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net path
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match $::env(FIE_CLOCK_GATE_PATTERN) [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne $::env(FIE_CLOCK_GATE_PIN)} {
+          lappend found {*}$path
+        }
+        continue
+      }
+      if {[$master isBlock] || [string match "${scan_prefix}*" [$master getName]]
+          || [llength $path] >= $::env(FIE_PORT_GATE_LEVELS) || $inst in $path} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal]} {
+          lappend pending [list [$next getNet] [concat $path [list $inst]]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Take a box out of the soft blockages that overlap it, keeping the rest of
 # each blockage as up to four pieces around the box
 proc clear_soft_blockages {block box} {
@@ -164,6 +209,7 @@ foreach {pattern edge} $::env(FIE_PORT_REGIONS) {
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]]} {
       lappend members {*}[port_registers $bterm $scan_prefix]
+      lappend members {*}[enable_gates $bterm $scan_prefix]
     }
   }
   set members [lsort -unique $members]
