@@ -170,12 +170,17 @@ foreach row [$block getRows] {
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set taken [dict create]
+set fixed [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
   set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  } elseif {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    # Taps and end caps, which no clock cell may cover
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  } else {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
 }
 set row_end [expr {round($::env(FIE_ECO_CLOCK_ROW_END_UM) * [$block getDefUnits])}]
 set macro_boxes {}
@@ -197,7 +202,9 @@ proc ends_at_macro {x y boxes gap rise} {
   }
   return 0
 }
-set moved_clock 0
+# Plan the moves row by row: the cells that a row end sends toward one aim
+# stand side by side, so that none pushes another back to the end
+set planned [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ni $::env(FIE_ECO_CLOCK_ROW_END_CELLS)} {
@@ -224,35 +231,144 @@ foreach inst [$block getInsts] {
     }
     if {$x1 - $x0 < 2 * $row_end + $width} {
       set aim [expr {($x0 + $x1 - $width) / 2}]
+      set side middle
     } else {
       set aim [expr {min(max($x, $x0 + $row_end), $x1 - $row_end - $width)}]
+      set side [expr {$aim > $x ? "left" : "right"}]
     }
     set near_end [expr {$aim > $x ? $x0 : $x1}]
     if {$aim == $x || ![ends_at_macro $near_end $y $macro_boxes $row_end $row_height]} {
       break
     }
-
-    # Swap the buffer with the cells that stand at the aim: they take its
-    # place in the same order, and the legalizer then settles what overlaps
-    set aim [expr {$x0 + int(round(double($aim - $x0) / $site_width)) * $site_width}]
-    foreach cell [dict get $taken $y] {
-      lassign $cell left right name
-      if {$name ne [$inst getName] && $left < $aim + $width && $right > $aim} {
-        set other [$block findInst $name]
-        lassign [$other getLocation] other_x other_y
-        $other setLocation [expr {$x + $other_x - $aim}] $other_y
-      }
-    }
-    $inst setLocation $aim $y
-    lappend moved_buffers [$inst getName]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        lappend moved_nets [[$iterm getNet] getName]
-      }
-    }
-    incr moved_clock
+    dict lappend planned [list $y $x0 $x1] [list $side $x $width $inst]
     break
   }
+}
+
+# Lay each row's cells out: a short row's at its middle, the others from
+# FIE_ECO_CLOCK_ROW_END_UM inside the end that they leave
+proc snap_site {x x0 site_width} {
+  return [expr {$x0 + int(round(double($x - $x0) / $site_width)) * $site_width}]
+}
+# Step an aim past the taps and end caps that it would cover, up or down the row
+proc clear_aim {aim width y step fixed} {
+  if {![dict exists $fixed $y]} {
+    return $aim
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box [dict get $fixed $y] {
+      lassign $box left right
+      if {$left < $aim + $width && $right > $aim} {
+        set aim [expr {$step > 0 ? $aim + $step * int(ceil(double($right - $aim) / $step))
+                                  : $aim + $step * int(ceil(double($aim + $width - $left) / -$step))}]
+        set moved 1
+      }
+    }
+  }
+  return $aim
+}
+set moves {}
+dict for {key cells} $planned {
+  lassign $key y x0 x1
+  set middle {}
+  set left {}
+  set right {}
+  foreach cell [lsort -integer -index 1 $cells] {
+    lappend [lindex $cell 0] $cell
+  }
+  # From the ends inward first
+  set row_moves {}
+  set next [expr {$x0 + $row_end}]
+  foreach cell $left {
+    lassign $cell side x width inst
+    set aim [snap_site [expr {max($x, $next)}] $x0 $site_width]
+    if {$aim < $next} {
+      incr aim $site_width
+    }
+    set aim [clear_aim $aim $width $y $site_width $fixed]
+    lappend row_moves [list $inst $aim $y]
+    set next [expr {$aim + $width}]
+  }
+  set left_end $next
+  set next [expr {$x1 - $row_end}]
+  foreach cell [lreverse $right] {
+    lassign $cell side x width inst
+    set aim [snap_site [expr {min($x, $next - $width)}] $x0 $site_width]
+    if {$aim + $width > $next} {
+      incr aim -$site_width
+    }
+    set aim [clear_aim $aim $width $y -$site_width $fixed]
+    lappend row_moves [list $inst $aim $y]
+    set next $aim
+  }
+  if {[llength $middle] > 0 || $left_end > $next} {
+    # A short row, or one whose two ends' cells meet, holds them all side by
+    # side at its middle
+    set group [lsort -integer -index 1 [concat $middle $left $right]]
+    set total 0
+    foreach cell $group {
+      incr total [lindex $cell 2]
+    }
+    set aim [snap_site [expr {max($x0, ($x0 + $x1 - $total) / 2)}] $x0 $site_width]
+    set row_moves {}
+    if {$total > $x1 - $x0 - 2 * $site_width} {
+      puts "ECO: [llength $group] clock cells stay in the row at y [expr {double($y) / [$block getDefUnits]}] um, which cannot hold them"
+      continue
+    }
+    foreach cell $group {
+      set aim [clear_aim $aim [lindex $cell 2] $y $site_width $fixed]
+      lappend row_moves [list [lindex $cell 3] $aim $y]
+      incr aim [lindex $cell 2]
+    }
+  }
+  lappend moves {*}$row_moves
+}
+
+# Move the cells: the other cells that stand at an aim take the place that
+# the clock cell leaves, and the moved clock cells stay put while the
+# legalizer settles the rest (LOCKED until the changes are routed)
+set moved_clock 0
+set clock_moved [dict create]
+foreach move $moves {
+  dict set clock_moved [[lindex $move 0] getName] 1
+}
+foreach move $moves {
+  lassign $move inst aim y
+  lassign [$inst getLocation] x
+  set width [[$inst getMaster] getWidth]
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    lassign $span x0 x1
+    if {$aim >= $x0 && $aim + $width <= $x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    puts "ECO: [$inst getName] stays, since its row has no room for it away from the end"
+    continue
+  }
+  foreach cell [dict get $taken $y] {
+    set name [lindex $cell 2]
+    if {[dict exists $clock_moved $name]} {
+      continue
+    }
+    set other [$block findInst $name]
+    set box [$other getBBox]
+    if {[$box xMin] < $aim + $width && [$box xMax] > $aim} {
+      $other setLocation [expr {$x + [$box xMin] - $aim}] [$box yMin]
+    }
+  }
+  $inst setLocation $aim $y
+  $inst setPlacementStatus LOCKED
+  lappend moved_buffers [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend moved_nets [[$iterm getNet] getName]
+    }
+  }
+  incr moved_clock
 }
 puts "ECO: $moved_clock clock buffers moved toward the middle of their rows"
 
@@ -459,6 +575,9 @@ report_check_types -max_slew -max_capacitance -violators
 slack_line "repaired, changed nets estimated"
 
 route_changes $block $before timing
+foreach name $moved_buffers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
