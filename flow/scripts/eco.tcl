@@ -202,25 +202,28 @@ proc ends_at_macro {x y boxes gap rise} {
   }
   return 0
 }
-# Plan the moves row by row: the cells that a row end sends toward one aim
-# stand side by side, so that none pushes another back to the end
-set planned [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $::env(FIE_ECO_CLOCK_ROW_END_CELLS)} {
-    continue
+# Tell whether an instance is one of the listed cells and drives a clock net
+proc listed_clock_driver {inst} {
+  if {[[$inst getMaster] getName] ni $::env(FIE_ECO_CLOCK_ROW_END_CELLS)} {
+    return 0
   }
-  set clock_driver 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_driver 1
+      return 1
     }
   }
-  if {!$clock_driver} {
+  return 0
+}
+
+# Find each listed clock driver's row piece and whether a macro's row end
+# sends it inward
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![listed_clock_driver $inst]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set width [$master getWidth]
+  set width [[$inst getMaster] getWidth]
   if {![dict exists $row_spans $y]} {
     continue
   }
@@ -238,27 +241,24 @@ foreach inst [$block getInsts] {
     }
     set near_end [expr {$aim > $x ? $x0 : $x1}]
     if {$aim == $x || ![ends_at_macro $near_end $y $macro_boxes $row_end $row_height]} {
-      break
+      set side stay
     }
-    dict lappend planned [list $y $x0 $x1] [list $side $x $width $inst]
+    dict lappend drivers [list $y $x0 $x1] [list $side $x $width $inst]
     break
   }
 }
 
-# Lay each row's cells out: a short row's at its middle, the others from
-# FIE_ECO_CLOCK_ROW_END_UM inside the end that they leave
+# Lay each row piece's drivers out: those of a short piece side by side at
+# its middle, the others side by side from FIE_ECO_CLOCK_ROW_END_UM inside
+# the end that they leave, past the taps and the drivers that stay
 proc snap_site {x x0 site_width} {
   return [expr {$x0 + int(round(double($x - $x0) / $site_width)) * $site_width}]
 }
-# Step an aim past the taps and end caps that it would cover, up or down the row
-proc clear_aim {aim width y step fixed} {
-  if {![dict exists $fixed $y]} {
-    return $aim
-  }
+proc clear_aim {aim width step boxes} {
   set moved 1
   while {$moved} {
     set moved 0
-    foreach box [dict get $fixed $y] {
+    foreach box $boxes {
       lassign $box left right
       if {$left < $aim + $width && $right > $aim} {
         set aim [expr {$step > 0 ? $aim + $step * int(ceil(double($right - $aim) / $step))
@@ -270,15 +270,24 @@ proc clear_aim {aim width y step fixed} {
   return $aim
 }
 set moves {}
-dict for {key cells} $planned {
+dict for {key cells} $drivers {
   lassign $key y x0 x1
   set middle {}
   set left {}
   set right {}
+  set stay {}
   foreach cell [lsort -integer -index 1 $cells] {
     lappend [lindex $cell 0] $cell
   }
-  # From the ends inward first
+  if {[llength $middle] + [llength $left] + [llength $right] == 0} {
+    continue
+  }
+  set taps [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
+  set obstacles $taps
+  foreach cell $stay {
+    lassign $cell side x width
+    lappend obstacles [list $x [expr {$x + $width}]]
+  }
   set row_moves {}
   set next [expr {$x0 + $row_end}]
   foreach cell $left {
@@ -287,8 +296,8 @@ dict for {key cells} $planned {
     if {$aim < $next} {
       incr aim $site_width
     }
-    set aim [clear_aim $aim $width $y $site_width $fixed]
-    lappend row_moves [list $inst $aim $y]
+    set aim [clear_aim $aim $width $site_width $obstacles]
+    lappend row_moves [list $inst $aim $width]
     set next [expr {$aim + $width}]
   }
   set left_end $next
@@ -299,62 +308,61 @@ dict for {key cells} $planned {
     if {$aim + $width > $next} {
       incr aim -$site_width
     }
-    set aim [clear_aim $aim $width $y -$site_width $fixed]
-    lappend row_moves [list $inst $aim $y]
+    set aim [clear_aim $aim $width -$site_width $obstacles]
+    lappend row_moves [list $inst $aim $width]
     set next $aim
   }
   if {[llength $middle] > 0 || $left_end > $next} {
-    # A short row, or one whose two ends' cells meet, holds them all side by
-    # side at its middle
-    set group [lsort -integer -index 1 [concat $middle $left $right]]
+    # A short piece, or one whose two ends' drivers meet, holds every listed
+    # driver side by side at its middle
+    set group [lsort -integer -index 1 $cells]
     set total 0
     foreach cell $group {
       incr total [lindex $cell 2]
     }
-    set aim [snap_site [expr {max($x0, ($x0 + $x1 - $total) / 2)}] $x0 $site_width]
+    set aim [snap_site [expr {($x0 + $x1 - $total) / 2}] $x0 $site_width]
     set row_moves {}
-    if {$total > $x1 - $x0 - 2 * $site_width} {
-      puts "ECO: [llength $group] clock cells stay in the row at y [expr {double($y) / [$block getDefUnits]}] um, which cannot hold them"
-      continue
-    }
     foreach cell $group {
-      set aim [clear_aim $aim [lindex $cell 2] $y $site_width $fixed]
-      lappend row_moves [list [lindex $cell 3] $aim $y]
-      incr aim [lindex $cell 2]
+      lassign $cell side x width inst
+      set aim [clear_aim $aim $width $site_width $taps]
+      lappend row_moves [list $inst $aim $width]
+      incr aim $width
     }
   }
-  lappend moves {*}$row_moves
+
+  # Keep the piece as it is where its drivers do not fit between its taps
+  set fits 1
+  foreach move $row_moves {
+    lassign $move inst aim width
+    if {$aim < $x0 || $aim + $width > $x1} {
+      set fits 0
+    }
+  }
+  if {!$fits} {
+    puts "ECO: [llength $row_moves] clock cells stay in the row at y [expr {double($y) / [$block getDefUnits]}] um, which cannot hold them"
+    continue
+  }
+  foreach move $row_moves {
+    lappend moves [list {*}$move $y]
+  }
 }
 
-# Move the cells: the other cells that stand at an aim take the place that
-# the clock cell leaves, and the moved clock cells stay put while the
-# legalizer settles the rest (LOCKED until the changes are routed)
+# Move the drivers: the other cells at an aim take the place that the driver
+# leaves, no listed driver is pushed, and the moved drivers stay put while
+# the legalizer settles the rest (LOCKED until the changes are routed)
 set moved_clock 0
-set clock_moved [dict create]
 foreach move $moves {
-  dict set clock_moved [[lindex $move 0] getName] 1
-}
-foreach move $moves {
-  lassign $move inst aim y
+  lassign $move inst aim width y
   lassign [$inst getLocation] x
-  set width [[$inst getMaster] getWidth]
-  set inside 0
-  foreach span [dict get $row_spans $y] {
-    lassign $span x0 x1
-    if {$aim >= $x0 && $aim + $width <= $x1} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    puts "ECO: [$inst getName] stays, since its row has no room for it away from the end"
+  if {$aim == $x} {
+    $inst setPlacementStatus LOCKED
     continue
   }
   foreach cell [dict get $taken $y] {
-    set name [lindex $cell 2]
-    if {[dict exists $clock_moved $name]} {
+    set other [$block findInst [lindex $cell 2]]
+    if {[listed_clock_driver $other]} {
       continue
     }
-    set other [$block findInst $name]
     set box [$other getBBox]
     if {[$box xMin] < $aim + $width && [$box xMax] > $aim} {
       $other setLocation [expr {$x + [$box xMin] - $aim}] [$box yMin]
@@ -575,9 +583,29 @@ report_check_types -max_slew -max_capacitance -violators
 slack_line "repaired, changed nets estimated"
 
 route_changes $block $before timing
-foreach name $moved_buffers {
-  [$block findInst $name] setPlacementStatus PLACED
+foreach move $moves {
+  [lindex $move 0] setPlacementStatus PLACED
 }
+
+# Count the listed clock drivers that stand within half the distance of a row end beside a macro
+set near_end {}
+foreach inst [$block getInsts] {
+  if {![listed_clock_driver $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach span [expr {[dict exists $row_spans [$box yMin]] ? [dict get $row_spans [$box yMin]] : {}}] {
+    lassign $span x0 x1
+    if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+      continue
+    }
+    if {([$box xMin] - $x0 < $row_end / 2 && [ends_at_macro $x0 [$box yMin] $macro_boxes $row_end $row_height])
+        || ($x1 - [$box xMax] < $row_end / 2 && [ends_at_macro $x1 [$box yMin] $macro_boxes $row_end $row_height])} {
+      lappend near_end [$inst getName]
+    }
+  }
+}
+puts "ECO: [llength $near_end] listed clock drivers stand within [expr {$::env(FIE_ECO_CLOCK_ROW_END_UM) / 2.0}] um of a row end beside a macro: [lrange $near_end 0 9]"
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
