@@ -100,12 +100,14 @@ export PRE_FINAL_REPORT_TCL = $(FIE_FLOW)/starling_fie/layer_rc.tcl
 export FIE_ECO_SCAN_HOLD_MARGIN ?= 15
 export FIE_ECO_SCAN_SETUP_MARGIN ?= 20
 
-# Timing ECO: hold to 8 ps, and on the link inputs to 10 ps, since the flow
-# reads the link inputs' hold above flat timing on sign-off's extraction
-# (run 41: grid inputs 9.1 against 7.2 ps, particle inputs 14.8 against
-# 11.3 ps at FF aged)
+# Timing ECO: hold to 8 ps, and on the link inputs to 16 ps. The flow reads
+# the link inputs' hold above flat timing on sign-off's extraction (run 41:
+# grid inputs 9.1 against 7.2 ps, particle inputs 14.8 against 11.3 ps at FF
+# aged), and the ECO's estimate of the nets that it changes reads them above
+# the routed wires: at 10 ps, the layout of the fabric reset fix routed to
+# 4.8 and 4.0 ps in the flow and 2.2 and 1.5 ps in flat timing.
 export FIE_ECO_HOLD_MARGIN = 8
-export FIE_ECO_PORT_HOLD_MARGIN = 10
+export FIE_ECO_PORT_HOLD_MARGIN = 16
 
 # Timing ECO: setup to 12 ps on the flow's extraction, which read the long
 # reset paths to the ready outputs 8 ps better than sign-off on the compact
