@@ -65,9 +65,10 @@ forced on, so no register bank misses the reset behind a closed gate. The
 AHB-Lite slave's data phase registers have no reset. The bus can take an
 address phase to the slave during a fabric reset, so these registers keep
 the transfer until the reset ends and it completes. The status snapshot is
-cleared only while both resets are asserted, so that a reset of either domain
-alone keeps it: a third ``fie_reset_sync`` brings ``core_rst_n`` into the
-fabric domain for it.
+cleared at a ``fabric_clk`` edge where both registered resets are asserted,
+so that a reset of either domain alone keeps it. A third ``fie_reset_sync``
+brings ``core_rst_n`` into the fabric domain for it, so two resets that
+follow each other within about two ``fabric_clk`` cycles clear it too.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``fie_sram_256x64``, ``fie_clock_gate`` and ``fie_sync``.
