@@ -8,8 +8,10 @@ RTL freeze added R12 to R14, a review of the compact outline of release
 1.1 added R15 to R28, the fix release 1.1.1 added R29 to R36, a review of
 the SRAM clock gates and the balance pads of release 1.2 added R37 to R43,
 a review of the port budgets, the pipe's clock gate copies and the timing
-ECO of release 1.2.1 added R44 to R52, and a review of the ECO's clock cell
-moves and the flat reference's bound added R53 to R61.
+ECO of release 1.2.1 added R44 to R52, a review of the ECO's clock cell
+moves and the flat reference's bound added R53 to R61, and a review of the
+fabric reset fix of release 1.3 and of the rewritten row-end rule added R62
+to R64.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +566,13 @@ moves and the flat reference's bound added R53 to R61.
        listed clock drivers leave one off the middle, and 40 listed drivers
        stand within 1.5 um of a row end beside a macro.
      - serious
-     - None in release 1.2.1, whose drop meets the 1% a rail (0.727% VDD,
-       0.688% VSS). The rule must mark each aim as taken and never push a
-       clock driver toward a row end; listed in the README.
-     - Sign-off's ir check of run 41, which shows the spot but not the
-       rule's result.
+     - Release 1.3 plans each row piece: the listed drivers of a short piece
+       stand side by side at its middle, the others side by side inside
+       the end that they leave, past taps and the drivers that stay, and
+       the moved drivers stay put while the rest is legalized. The ECO's log
+       names the listed drivers left within 1.5 um of a macro's row end.
+     - The ECO log and sign-off's ir check of the release 1.3 record
+       (run record 018).
    * - R54
      - A moved clock cell's nets are all held to the trunk layers, a leaf
        buffer's register net too. 103 of the 113 leaf buffers near macro row
@@ -637,3 +641,36 @@ moves and the flat reference's bound added R53 to R61.
      - None needed: the ECO's estimate (setup +12.2 ps, hold +11.3 ps)
        matches sign-off's (+12.3 and +11.0 ps).
      - The ECO log and sign-off of run 41.
+   * - R62
+     - The rewritten row-end rule sent the cells that stood at an aim to the
+       place that the moved driver left, listed drivers included. In a
+       7.5 um channel piece the allowed place of a ``BUFx4`` is 1.1 um wide,
+       so a driver already standing there was pushed toward the end: 12
+       listed drivers ended within 1.5 um of a macro's row end, and
+       sign-off's worst VSS point (0.883%) was such a pad.
+     - serious
+     - Every listed driver of a piece is planned, and none is displaced
+       (commit c04ad53). Two remain within 1.5 um, the two ``BUFx24`` of one
+       short piece, which the log names.
+     - The ECO log and sign-off's ir check of the release 1.3 record
+       (run record 018).
+   * - R63
+     - The short piece's fit test ignored its two end caps, so a group
+       within 0.2 um of the piece's length passed it, and a driver that
+       then did not fit stayed held as moved while its neighbours were
+       placed over its old place.
+     - minor
+     - A piece whose drivers do not fit between its taps keeps them all.
+     - The ECO's placement check, which stops the run on any overlap. No
+       piece of the release 1.3 layout reaches the case.
+   * - R64
+     - The interface said that the snapshot reads zero only after both
+       resets were low together. Each reset reaches the snapshot through
+       its synchronizer, so a fabric reset that falls within about two
+       ``fabric_clk`` cycles after a core reset ends clears it too
+       (simulated: a 4-edge core reset ending 1.5 ns before the fabric
+       reset falls).
+     - minor
+     - The interface and the plan give that window. The RTL stays.
+     - None in the testbench, which never starts a fabric reset that close
+       to a core reset.
