@@ -168,6 +168,7 @@ foreach row [$block getRows] {
   set site_width [[$row getSite] getWidth]
   set row_height [$box dy]
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
 }
 set taken [dict create]
 set fixed [dict create]
@@ -355,7 +356,6 @@ foreach move $moves {
   lassign $move inst aim width y
   lassign [$inst getLocation] x
   if {$aim == $x} {
-    $inst setPlacementStatus LOCKED
     continue
   }
   foreach cell [dict get $taken $y] {
@@ -368,6 +368,7 @@ foreach move $moves {
       $other setLocation [expr {$x + [$box xMin] - $aim}] [$box yMin]
     }
   }
+  $inst setOrient [dict get $row_orients $y]
   $inst setLocation $aim $y
   $inst setPlacementStatus LOCKED
   lappend moved_buffers [$inst getName]
