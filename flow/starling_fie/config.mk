@@ -86,6 +86,12 @@ export FIE_PORT_FIGURES = grid_inputs {grid_valid grid_last grid_data[*]} grid_r
 # a pipe read 52.5 ps of slew, over the 50 ps limit.
 export FIE_CLOCK_REPEAT_UM = 65
 
+# Give a clock driver at most 160 um of hops to all its loads together, not
+# the plan's 240. The trunk node's four hops of 47 to 59 um (210 um planned,
+# 183 um routed) read 51.7 ps at the far load at SS, where four hops of 201
+# um planned and 144 um routed had read 46.7 ps at release 1.2.1.
+export FIE_CLOCK_LOAD_UM = 160
+
 # Pad a short branch above its clock gate, not below it. Padded below, a gate
 # over few registers was clocked 300 ps before the registers that compute its
 # enable, and its enable check failed.
