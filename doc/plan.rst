@@ -510,6 +510,14 @@ more, because the wire's resistance shields the driver. Against release 1.1 the 
 38 ps for 40.0 ps measured, and a top trunk node (98 um) at 52 ps for
 42.2 ps.
 
+The estimate does not hold for a driver with four long hops. The top's
+trunk node drove four hops of 47 to 59 um from one ``BUFx24`` (210 um
+planned, 183 um routed) and read 32.7 ps at its output and 51.7 ps at its
+far load at SS, where release 1.2.1's four hops (201 um planned, 144 um
+routed) had read 46.7 ps. The top therefore gives a driver at most 160 um of
+hops together (``FIE_CLOCK_LOAD_UM``), which adds one repeater to each of
+that node's branches; the pipe keeps 240 um.
+
 Release 1.1 planned its repeaters at 60 um but placed a clock gate's buffer
 at the centre of its branches, which lay over an east pipe, and a repeater
 on the straight line to the far branch, which also lay over the pipe. Both
