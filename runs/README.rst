@@ -450,6 +450,66 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 85
      - n/a
      - n/a
+   * - 46
+     - fie_pipe
+     - d47ee08
+     - sign-off, PASS (record attempt, release 1.3)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 47
+     - starling_fie
+     - d47ee08
+     - sign-off, FAIL: setup, slew, drop (record attempt, release 1.3)
+     - -47.0
+     - -70.4
+     - +7.5
+     - 64
+     - 0
+     - 4,991
+   * - 48
+     - fie_pipe
+     - a9a2ab4
+     - sign-off, PASS (record attempt, release 1.3)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 49
+     - starling_fie
+     - a9a2ab4
+     - sign-off, PASS; clock slew row FAIL, 51.7 ps (record attempt, release 1.3)
+     - +17.9
+     - 0
+     - +9.9
+     - 57
+     - 0
+     - 4,965
+   * - 50
+     - fie_pipe
+     - a5b9df4
+     - sign-off, PASS (record, release 1.3)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 51
+     - starling_fie
+     - a5b9df4
+     - sign-off, PASS (record, release 1.3)
+     - +15.2
+     - 0
+     - +10.8
+     - 54
+     - 0
+     - 5,056
 
 Records
 -------
@@ -492,3 +552,8 @@ Records
   flat timing's reference and their agreement with sign-off, the pipe's
   shorter clock tree, the port paths, release 1.2 measured again, the
   recorded sign-off and the release from a fresh clone.
+- ``018_fabric_reset.rst``: release 1.3, with the status snapshot kept
+  through a fabric reset, the reset gate on ``ahb_hresp``, the hold of
+  ``scan_en`` at ``fabric_clk``, the port region for clock gate enables, the
+  ECO's row-end rule, the top's trunk drivers, the recorded sign-off and the
+  release from a fresh clone.
