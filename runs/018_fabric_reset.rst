@@ -121,7 +121,25 @@ steps in 46 minutes:
 
 Flat timing on sign-off's extraction meets setup and hold in all twelve mode
 and corner runs, +12.8 ps of setup at SS aged and +4.8 ps of hold at FF aged
-at worst. The figures, release 1.2.1 (runs 40 and 41) against release 1.3
+at worst. The release run started from a fresh clone of commit 64e8296 beside the
+specification's lock. ``make signoff`` with the release bars passed 15 of
+its 15 steps in 51 minutes, and ``make handoff`` from the same clone wrote
+every hand-off view with no VIOLATED row in the timing summaries:
+
+.. code-block:: text
+
+   SIGNOFF PASS fie_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS starling_fie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
+   port window: 26.1 ps
+   15 passed, 0 failed
+
+Both levels' routed DEFs are byte for byte those of the record, and flat
+timing, the clock slew row and the target check gave the record's figures.
+The continuous integration (``.ci/run`` on a clean clone of 64e8296 with an
+empty home folder, four threads) passed 18 of 18 steps in 19 minutes.
+
+The figures, release 1.2.1 (runs 40 and 41) against release 1.3
 (runs 50 and 51), setup at SS aged and hold at FF aged:
 
 .. list-table::

@@ -510,6 +510,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 54
      - 0
      - 5,056
+   * - 52
+     - fie_pipe
+     - 64e8296
+     - sign-off, PASS (release 1.3)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 53
+     - starling_fie
+     - 64e8296
+     - sign-off, PASS (release 1.3)
+     - +15.2
+     - 0
+     - +10.8
+     - 54
+     - 0
+     - 5,056
 
 Records
 -------
