@@ -671,6 +671,10 @@ to R64.
        (simulated: a 4-edge core reset ending 1.5 ns before the fabric
        reset falls).
      - minor
-     - The interface and the plan give that window. The RTL stays.
-     - None in the testbench, which never starts a fabric reset that close
-       to a core reset.
+     - The snapshot is also cleared at a fabric reset while no snapshot has
+       been accepted since the last core reset (a flag in the fabric
+       domain), which takes that window into one rule: a fabric reset before
+       the first snapshot after a core reset clears it, one after keeps it.
+       The interface and the plan state the rule.
+     - Testbench run "malformed", which powers up with the core reset first
+       and starts the fabric reset two ``fabric_clk`` cycles after it ends.

@@ -447,9 +447,10 @@ interconnect's default slave gives while the masters are in reset.
 The fabric reset returns the software and committed copies to their reset
 values, and a pending commit is lost. Reads of ``STATUS`` and the counters
 after it give the last snapshot until a new one arrives. The snapshot reads
-zero after both resets have been low together, as at power-up, and also
-when one reset falls within about two ``fabric_clk`` cycles after the other
-has risen, since each reaches the snapshot through its synchronizer.
+zero after a fabric reset that falls while the core reset is low, or before
+the first snapshot after the core reset has crossed, about eight
+``fabric_clk`` cycles after the core reset rises, since the core reset has
+cleared the counters.
 The core keeps its copy and goes on working. A pull in progress when the
 fabric reset falls is completed after it ends and gives the reset values;
 otherwise the core does not pull again until the next commit.

@@ -65,10 +65,12 @@ forced on, so no register bank misses the reset behind a closed gate. The
 AHB-Lite slave's data phase registers have no reset. The bus can take an
 address phase to the slave during a fabric reset, so these registers keep
 the transfer until the reset ends and it completes. The status snapshot is
-cleared at a ``fabric_clk`` edge where both registered resets are asserted,
-so that a reset of either domain alone keeps it. A third ``fie_reset_sync``
-brings ``core_rst_n`` into the fabric domain for it, so two resets that
-follow each other within about two ``fabric_clk`` cycles clear it too.
+cleared at a ``fabric_clk`` edge where the registered fabric reset is
+asserted and either the fabric domain's registered copy of the core reset is
+asserted or no snapshot has been accepted since that copy was last asserted
+(a flag in the fabric domain). A fabric reset after the first snapshot that
+follows a core reset keeps it, and so does a core reset alone. A third
+``fie_reset_sync`` brings ``core_rst_n`` into the fabric domain for it.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``fie_sram_256x64``, ``fie_clock_gate`` and ``fie_sync``.

@@ -215,6 +215,7 @@ module fie_tb;
   int data_cycles;
   int reset_waits;
   bit error_started;
+  bit fabric_reset_seen;
   bit bus_live;
   longint address_reset_cycle;
   bit ahb_taken;
@@ -567,6 +568,12 @@ module fie_tb;
   // before it ends as it would have without the reset
   function automatic void ahb_check_cycle();
     int step;
+    // The slave's outputs mean nothing before its first reset
+    if (!fabric_reset_seen) begin
+      if (fabric_rst_n !== 1'b0)
+        return;
+      fabric_reset_seen = 1'b1;
+    end
     if (fabric_rst_n === 1'b0) begin
       if (ahb_hreadyout !== 1'b0 && $realtime > 3.0 * fabric_period_ns)
         fail($sformatf("fabric reset asserted: ahb_hreadyout %b, must be low", ahb_hreadyout));
@@ -622,6 +629,7 @@ module fie_tb;
     data_cycles = 0;
     reset_waits = 0;
     error_started = 1'b0;
+    fabric_reset_seen = 1'b0;
     bus_live = 1'b0;
     address_reset_cycle = -1;
     ahb_taken = 1'b0;
@@ -1049,9 +1057,14 @@ module fie_tb;
   endtask
 
   // Common start
+  // The malformed run powers up with the core reset first, and the fabric reset some fabric cycles after
+  // the core reset has ended, before the first status snapshot has crossed. The core reset has cleared the
+  // counters and the core is idle, so the first reads after the fabric reset give zero.
   task automatic start_up();
+    bit core_first;
+    core_first = test_name == "malformed";
     core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    fabric_rst_n = core_first;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -1061,9 +1074,18 @@ module fie_tb;
     force_hold = 1'b0;
     void'(new_epoch(4'b0001));
     core_cycles(10);
-    fabric_reset_end();
-    core_reset_end();
-    expect_bus_after_reset();
+    if (core_first) begin
+      core_reset_end();
+      fabric_cycles(2);
+      fabric_reset(4);
+      expect_bus_after_reset();
+      expect_errors();
+      ahb_expect(REG_STATUS, 32'h0);
+    end else begin
+      fabric_reset_end();
+      core_reset_end();
+      expect_bus_after_reset();
+    end
     expect_ready_after_reset();
   endtask
 

@@ -51,6 +51,7 @@ module fie_cfg_cdc (
   logic [45:0] status_q;
   logic        status_load;
   logic        snapshot_clear;
+  logic        snapshot_seen_q;
 
   logic        need_clk;
   logic        config_capture_clk;
@@ -59,6 +60,7 @@ module fie_cfg_cdc (
   logic        snapshot_capture_clk;
   logic        snapshot_clk;
   logic        snapshot_ack_clk;
+  logic        snapshot_seen_clk;
   logic        status_clk;
 
   // Pull the committed copy after the core reset and after each commit
@@ -193,9 +195,26 @@ module fie_cfg_cdc (
     snapshot_capture_q <= status_q;
   end
 
-  // Clear the snapshot only while both resets are asserted, as at power-up, so that a reset of
-  // either domain alone keeps the last snapshot until a new one arrives
-  assign snapshot_clear = !fabric_rst_n && !fabric_core_rst_n;
+  // Note whether a snapshot has been accepted since the last core reset
+  fie_clock_gate u_snapshot_seen_gate (
+    .clk         (fabric_clk),
+    .enable      (snapshot_accept || !fabric_core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_seen_clk)
+  );
+
+  always_ff @(posedge snapshot_seen_clk) begin
+    if (!fabric_core_rst_n) begin
+      snapshot_seen_q <= 1'b0;
+    end else begin
+      snapshot_seen_q <= 1'b1;
+    end
+  end
+
+  // Clear the snapshot at a fabric reset while the core reset is asserted or while no snapshot has
+  // been accepted since it, when the counters read zero; a fabric reset after that keeps the last
+  // snapshot until a new one arrives, and so does a core reset alone
+  assign snapshot_clear = !fabric_rst_n && (!fabric_core_rst_n || !snapshot_seen_q);
 
   fie_clock_gate u_snapshot_gate (
     .clk         (fabric_clk),
