@@ -302,7 +302,7 @@ The block's power comes from sign-off's power check on the final netlists
 with extracted parasitics at TT (0.7 V, 25 C), with the activity of the
 testbench's sustained workload: 17,826 ns at 1.1 GHz (19,589 cycles) with
 1,152 particles, in which the grid link is valid in 91% of the cycles of its
-steady part. The figures are of runs 50 and 51 (``runs/018_fabric_reset.rst``).
+steady part. The figures are of runs 54 and 55 (``runs/019_snapshot_power_up.rst``).
 Each SRAM counts at its Liberty power plus the
 specification's 4 mW, the figure the drop analysis also takes. Every figure
 through an SRAM is an estimate, since the SRAM's views are typical only. A
@@ -317,12 +317,12 @@ the four pipes.
      - pipe
      - top's own logic
      - block
-     - release 1.2.1 block
+     - release 1.3 block
    * - power at TT on the workload
      - 29.50
-     - 23.26
+     - 23.62
+     - 205.61
      - 205.25
-     - 204.94
    * - of which the SRAMs' 4 mW each
      - 12.0
      -
@@ -330,17 +330,17 @@ the four pipes.
      - 112.0
    * - leakage at SS, 100 C, fresh
      - 1.39
-     - 3.07
+     - 3.14
+     - 8.70
      - 8.62
-     - 8.60
    * - leakage at FF, 0 C, fresh
      - 0.48
-     - 2.15
-     - 4.06
+     - 2.16
+     - 4.07
      - 4.06
 
-The energy is 3,176 pJ a particle for the whole block (release 1.2.1:
-3,171 pJ, release 1.2: 3,197 pJ). The leakage figures are the project's own, from timer sessions
+The energy is 3,182 pJ a particle for the whole block (release 1.3:
+3,176 pJ, release 1.2.1: 3,171 pJ). The leakage figures are the project's own, from timer sessions
 on sign-off's netlists and extraction (``make leakage``); the SRAM's view is
 at 25 C, so its 0.129 mW each is the same estimate at every corner. Each
 SRAM is clocked through a clock gate enabled by its chip enable, so its power
@@ -369,8 +369,9 @@ In the functional modes a pipe's scan output runs through the top's route to
 the block's ``scan_out`` port with no register between. The block's
 ``scan_out`` ports of ``core_clk`` chains keep half the period outside, and
 each pipe leaves 75 ps of its own half for the top's route, where flat timing
-read 73 ps on one layout. Flat timing reads the scan outputs at +12.8 ps of
-setup at SS aged (runs 50 and 51).
+read 73 ps on one layout. Flat timing reads the scan outputs at more than
++22 ps of setup at SS aged (runs 54 and 55: the 50 worst ``core_clk`` end
+points, down to +22.4 ps, hold none of them).
 
 Reset and configuration
 -----------------------
@@ -409,15 +410,16 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
-pipe first and then the top with the pipe's views (the record, runs 50 and
-51, and the release run of commit 64e8296, runs 52 and 53, in ``runs/``). Flat timing of the top with each pipe's netlist and parasitics
+pipe first and then the top with the pipe's views (the record, runs 54 and
+55, in ``runs/``). Flat timing of the top with each pipe's netlist and parasitics
 on sign-off's extraction, which counts the port budgets from the mean clock
 arrival over every register of the block and from the pipe register nearest
-it, meets setup and hold in all twelve mode and corner runs: +12.8 ps of
-setup at SS aged (``scan_out[0]``) and +4.8 ps of hold at FF aged (the grid
-inputs) at worst (``runs/018_fabric_reset.rst``). The grid link's inputs
-meet setup at SS aged by 15.9 ps and hold at FF aged by 10.2 ps on sign-off's
-netlist and extraction with the top alone, so keep
+it, meets setup and hold in all twelve mode and corner runs: +10.1 ps of
+setup at SS aged (``grid_ready``) and +6.0 ps of hold at FF (a scan input of
+``u_pipe3`` in ``shift_aged``; +6.9 ps at the grid inputs in ``func_aged``) at
+worst (``runs/019_snapshot_power_up.rst``). The grid link's inputs meet setup
+at SS aged by 8.4 ps and hold at FF aged by 9.9 ps on sign-off's netlist and
+extraction with the top alone, so keep
 your side's minimum delay on ``grid_*`` at or above zero. The top alone
 counts the budgets from one of its own registers, which shares more of the
 clock trunk with the links' registers, and the flat figures are the ones to

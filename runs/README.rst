@@ -530,6 +530,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 54
      - 0
      - 5,056
+   * - 54
+     - fie_pipe
+     - b7049a5
+     - sign-off, PASS (record, release 1.3.1)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 55
+     - starling_fie
+     - b7049a5
+     - sign-off, PASS (record, release 1.3.1)
+     - +8.0
+     - 0
+     - +10.2
+     - 292
+     - 0
+     - 5,053
 
 Records
 -------
@@ -577,3 +597,7 @@ Records
   ``scan_en`` at ``fabric_clk``, the port region for clock gate enables, the
   ECO's row-end rule, the top's trunk drivers, the recorded sign-off and the
   release from a fresh clone.
+- ``019_snapshot_power_up.rst``: release 1.3.1, with the status snapshot
+  cleared at a fabric reset before the first snapshot after a core reset,
+  the new layout of the top, the recorded sign-off and the release from a
+  fresh clone.
