@@ -411,7 +411,7 @@ Sign-off status
 
 Both levels give SIGNOFF PASS in whole runs of the sign-off command, the
 pipe first and then the top with the pipe's views (the record, runs 54 and
-55, in ``runs/``). Flat timing of the top with each pipe's netlist and parasitics
+55, and the release run of commit 1126dff, runs 56 and 57, in ``runs/``). Flat timing of the top with each pipe's netlist and parasitics
 on sign-off's extraction, which counts the port budgets from the mean clock
 arrival over every register of the block and from the pipe register nearest
 it, meets setup and hold in all twelve mode and corner runs: +10.1 ps of

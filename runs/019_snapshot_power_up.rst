@@ -176,8 +176,24 @@ such edge; detailed routing ended with no violation.
 Release
 -------
 
-Release 1.3.1 is made from the commit that records these runs; its release
-run follows in this record.
+The release run started from a fresh clone of commit 1126dff beside the
+specification's lock. ``make signoff`` with the release bars passed 15 of
+its 15 steps in 51 minutes, and ``make handoff`` from the same clone wrote
+every hand-off view with no VIOLATED row in the timing summaries:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fie_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS starling_fie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   15 passed, 0 failed
+
+Both levels' routed DEFs are byte for byte those of the record, and flat
+timing, the clock slew row, the target check and the grid link's window
+gave the record's figures. The continuous integration (``.ci/run`` on a
+clean clone of 1126dff with an empty home folder, four threads) passed 18 of
+18 steps in 19 minutes.
 
 Not done
 --------

@@ -550,6 +550,26 @@ otherwise; area is the standard-cell area without the SRAMs.
      - 292
      - 0
      - 5,053
+   * - 56
+     - fie_pipe
+     - 1126dff
+     - sign-off, PASS (release 1.3.1)
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,508
+   * - 57
+     - starling_fie
+     - 1126dff
+     - sign-off, PASS (release 1.3.1)
+     - +8.0
+     - 0
+     - +10.2
+     - 292
+     - 0
+     - 5,053
 
 Records
 -------
