@@ -677,4 +677,5 @@ to R64.
        the first snapshot after a core reset clears it, one after keeps it.
        The interface and the plan state the rule.
      - Testbench run "malformed", which powers up with the core reset first
-       and starts the fabric reset two ``fabric_clk`` cycles after it ends.
+       and starts the fabric reset about four ``fabric_clk`` cycles after
+       ``core_rst_n`` rises (9 ns in the run at 500 MHz).
