@@ -162,9 +162,9 @@ The figures, release 1.3 (runs 50 and 51) against this record (runs 54 and
 
 The new netlist gave a different placement, and most of the top's figures
 moved, each within its limit. The top's worst setup is now at the grid
-inputs (+8.0 ps at ``u_grid_rx.u_link.edge_data_q[56]``), whose registers
-and 887 buffers before them the ECO set to SLVT, which lifts the top's SLVT
-share to 20.1% (block 17.9%, at most 25%). The grid link's window narrowed
+inputs (+8.0 ps at ``u_grid_rx.u_link.edge_data_q[56]``). The ECO set the
+129 registers that capture link inputs and the 887 buffers before them to
+SLVT, which lifts the top's SLVT share to 20.1% (block 17.9%, at most 25%). The grid link's window narrowed
 from 26.1 to 18.3 ps (setup +8.4 ps at SS, hold +9.9 ps at FF). The VSS
 drop of 0.971% is worst at the east end of a row at x = 240 um, y = 62 um,
 beside ``u_pipe3``, where the pipe's clock feed buffer
