@@ -401,8 +401,9 @@ accepted. To apply new values from a given brick on:
 After a core reset alone, the core pulls the committed copy again, and
 ``part_ready`` stays low until the pull completes, so the first brick after
 the reset already uses the committed copy. A fabric reset returns the registers to their reset values,
-while ``STATUS`` and the error counters keep the last snapshot, or read
-zero if no snapshot has crossed since the last core reset. The core keeps its copy, unless a pull was in progress when the fabric reset fell,
+while ``STATUS`` and the error counters keep the last snapshot, except in
+the cases that *Starling-FIE interface*, Resets, gives, where they read zero.
+The core keeps its copy, unless a pull was in progress when the fabric reset fell,
 in which case the core takes the reset values. After a fabric reset, write and
 commit the registers again.
 

@@ -447,10 +447,12 @@ interconnect's default slave gives while the masters are in reset.
 The fabric reset returns the software and committed copies to their reset
 values, and a pending commit is lost. Reads of ``STATUS`` and the counters
 after it give the last snapshot until a new one arrives. The snapshot reads
-zero after a fabric reset that falls while the core reset is low, or before
-the first snapshot after the core reset has crossed, about eight
-``fabric_clk`` cycles after the core reset rises, since the core reset has
-cleared the counters.
+zero, since the core reset has cleared the counters, after the two resets
+have been low together, in either order, and after a fabric reset that falls
+before the first snapshot after a core reset has crossed, about eight
+``fabric_clk`` cycles after the core reset rises. A core reset that falls
+before ``ahb_hreadyout`` is high again after a fabric reset may also clear
+it.
 The core keeps its copy and goes on working. A pull in progress when the
 fabric reset falls is completed after it ends and gives the reset values;
 otherwise the core does not pull again until the next commit.

@@ -69,7 +69,8 @@ cleared at a ``fabric_clk`` edge where the registered fabric reset is
 asserted and either the fabric domain's registered copy of the core reset is
 asserted or no snapshot has been accepted since that copy was last asserted
 (a flag in the fabric domain). A fabric reset after the first snapshot that
-follows a core reset keeps it, and so does a core reset alone. A third
+follows a core reset keeps it, and so does a core reset that falls after
+the registered fabric reset has been released. A third
 ``fie_reset_sync`` brings ``core_rst_n`` into the fabric domain for it.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
